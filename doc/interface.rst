@@ -1,0 +1,458 @@
+Weevil-OSD interface
+====================
+
+Weevil-OSD decodes frames of soft bits of short polar and PAC codes by ordered-statistics decoding. A frame enters on the LLR stream, is decoded with the generator matrix and the test-pattern list that software has loaded over AHB-Lite, and leaves as one decision beat. This document gives what is seen at the ports and registers. The floorplan, clocking and unit structure are in the plan.
+
+Ports
+-----
+
+All ports are active high unless the name ends in ``_n``. The stream and decision ports are on ``core_clk``, the AHB-Lite port and ``irq`` on ``fabric_clk``. The two clocks are asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - datapath clock, 1.05 GHz
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 400 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core domain reset
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - fabric_clk
+     - fabric domain reset, released in step with ``fabric_clk``
+   * - ``llr_valid``, ``llr_ready``
+     - in, out
+     - 1, 1
+     - core_clk
+     - LLR stream handshake
+   * - ``llr_data``
+     - in
+     - 64
+     - core_clk
+     - header or eight LLRs
+   * - ``llr_last``
+     - in
+     - 1
+     - core_clk
+     - last beat of a frame
+   * - ``dec_valid``, ``dec_ready``
+     - out, in
+     - 1, 1
+     - core_clk
+     - decision handshake
+   * - ``dec_data``
+     - out
+     - 64
+     - core_clk
+     - information bits
+   * - ``dec_metric``
+     - out
+     - 16
+     - core_clk
+     - winning discrepancy
+   * - ``dec_tag``
+     - out
+     - 8
+     - core_clk
+     - the frame's tag
+   * - ``dec_status``
+     - out
+     - 4
+     - core_clk
+     - status flags
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hmastlock``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - fabric_clk
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     -
+     - fabric_clk
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - fabric_clk
+     - interrupt, level
+   * - ``scan_en``, ``scan_in[31:0]``
+     - in
+     - 1, 32
+     - both
+     - scan shift enable and chain inputs
+   * - ``scan_out[31:0]``
+     - out
+     - 32
+     - both
+     - chain outputs, low until the chains are stitched
+
+Every output is driven from a flop. A transfer takes place on a rising edge of the port's clock at which both valid and ready are high. ``llr_ready`` and ``dec_valid`` are also low while the core domain is in reset.
+
+Codes
+-----
+
+Up to eight codes (number 0 to 7) can be loaded. A code has a length n of 64 or 128, a dimension k from 1 to 64 with n - k at most 64, and a k x n generator matrix G over GF(2). A codeword is c = uG for an information word u of k bits. Each code has its own settings register, ``CODE_CFG``, and 128 generator columns in the generator store.
+
+Generator column j of code c is the 64-bit word at index 128c + j. Bit r of the word is G[r][j]. Bits r >= k are ignored, and columns j >= n are not used.
+
+LLR stream
+----------
+
+A frame is one header beat followed by n/8 LLR beats. ``llr_last`` is set on the final beat and on no other.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - tag, returned in ``dec_tag``
+   * - 10:8
+     - code number
+   * - 63:11
+     - reserved, ignored
+
+LLR i of the frame is bits 8(i mod 8) + 7 to 8(i mod 8) of LLR beat i/8, so position 0 is the low byte of the first LLR beat. An LLR is 8-bit two's complement. A negative LLR gives a hard decision of 1 and any other gives 0. The reliability of a position is the magnitude of its LLR, with -128 taken as 127, so reliabilities lie from 0 to 127.
+
+The frame is checked when ``llr_last`` arrives:
+
+- If the code is not enabled in ``CODE_CFG`` when the header is taken, the frame is not decoded and its decision has the disabled-code flag. The beat count is not checked.
+- Otherwise, if the number of LLR beats is not n/8, the frame is not decoded and its decision has the framing flag. A frame whose header carries ``llr_last`` has no LLR beats.
+
+The stream accepts beats until ``llr_last``, whatever their number. ``llr_ready`` can be low between frames and within a frame.
+
+Decoding
+--------
+
+The decision of a frame that passes its checks is defined as follows. Positions are taken only from 0 to n - 1.
+
+1. Ranking. The positions are sorted by reliability, highest first. Equal reliabilities are ordered by lower position first. This is the reliability order, and i is the index of a position in it.
+2. Most reliable basis. Columns of G are taken in reliability order. A column joins the most reliable basis (MRB) if it is not a linear combination of the columns already in the basis. This ends when k columns have joined. If fewer than k columns join over all n, the frame is rank deficient: it is not decoded, and its decision has the rank-deficient flag.
+3. Indices. The MRB index j (0 to k - 1) of a basis column is its place among the basis columns in reliability order. The remaining m = n - k positions are parity positions, and the parity index t (0 to m - 1) of one is its place among them in reliability order. A position that was skipped in step 2 because it was dependent is a parity position.
+4. Parity rows. With G_B the k x k matrix of the basis columns in MRB order and G_P the k x m matrix of the parity columns in parity order, P = G_B^-1 G_P. Row j of P is the parity row of MRB index j.
+5. Base vector. With h_B the hard decisions at the basis positions in MRB order and h_P those at the parity positions in parity order, the base vector is b = h_P xor h_B P.
+6. Candidates. A candidate is a set S of MRB indices. Its discrepancy vector is d = b xor (the sum of rows j of P over j in S), and its metric is the sum of the parity reliabilities w_P(t) over all t with d(t) = 1, plus the sum of the basis reliabilities w_B(j) over j in S. The latter sum is the bound of S.
+7. The order-0 candidate is the empty set, at pattern index -1. It is always evaluated. Each pattern of the pattern list (next section) gives one candidate at its pattern index.
+8. Selection. The winner is the candidate of least metric. Among equal metrics the lower pattern index wins, so the order-0 candidate wins every tie.
+9. Message. The winning codeword on the basis is c_B = h_B xor e_S, where e_S has a one at each j in S. The information bits are u = c_B G_B^-1.
+
+The decision carries u in ``dec_data[k-1:0]``, zeros above, and the winning metric in ``dec_metric``. A metric is at most 64 x 127 + 3 x 127 = 8,509, so it fits in 14 bits, and ``dec_metric[15:14]`` are always zero.
+
+The bound of a candidate is never more than its metric. A pattern whose bound exceeds the least metric found so far for its frame cannot win, and the decoder may skip it to save power. Skipping does not change any decision.
+
+Pattern list
+------------
+
+The pattern table holds 512 pattern words of 256 bits. Word w holds patterns 16w to 16w + 15, so the pattern index of entry e of word w is 16w + e.
+
+.. list-table:: Pattern word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 5:0
+     - shared position, an MRB index
+   * - 6
+     - shared position valid
+   * - 7
+     - end of list
+   * - 15:8
+     - reserved, write zero
+   * - 16 + 15e + 14 to 16 + 15e
+     - entry e, for e from 0 to 15
+
+.. list-table:: Entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 5:0
+     - position A, an MRB index
+   * - 6
+     - position A valid
+   * - 12:7
+     - position B, an MRB index
+   * - 13
+     - position B valid
+   * - 14
+     - entry valid
+
+The list of every frame is words 0, 1, 2 and onwards, up to and including the first word whose end-of-list bit is set, or word 511. An entry whose valid bit is clear gives no candidate. A valid entry gives the set S of the word's shared position (if valid), position A (if valid) and position B (if valid), so S has up to three members. A valid entry whose S is empty gives the order-0 candidate again, at its own index.
+
+A valid entry is skipped, and gives no candidate, when a member of S is k or more for the frame's code, or when two of its valid positions are equal. Each such entry sets the frame's skipped-entry flag and adds one to ``SKIPS``.
+
+Decision stream
+---------------
+
+Each frame gives exactly one decision beat, and decisions leave in the order in which the frames' headers arrived.
+
+.. list-table:: Decision beat
+   :header-rows: 1
+
+   * - port
+     - decoded frame
+     - frame not decoded
+   * - ``dec_data``
+     - u, from bit 0 upward, zeros above bit k - 1
+     - zero
+   * - ``dec_metric``
+     - winning metric
+     - zero
+   * - ``dec_tag``
+     - header tag
+     - header tag
+   * - ``dec_status``
+     - flags
+     - flags
+
+.. list-table:: ``dec_status``
+   :header-rows: 1
+
+   * - bit
+     - flag
+     - set when
+   * - 0
+     - framing
+     - the LLR beat count of an enabled code is wrong
+   * - 1
+     - disabled code
+     - the header names a code that is not enabled
+   * - 2
+     - rank deficient
+     - fewer than k basis columns were found
+   * - 3
+     - skipped entries
+     - at least one valid entry was skipped for this frame
+
+A rank-deficient frame is not re-encoded, and its skipped-entry flag is zero. Once ``dec_valid`` is high, ``dec_data``, ``dec_metric``, ``dec_tag`` and ``dec_status`` hold until the transfer, however long ``dec_ready`` stays low, unless the core domain is reset. While a decision is held, earlier units go on until their buffers are full, and the LLR stream then stops at a frame boundary.
+
+Throughput
+----------
+
+With every code's list at 512 words, the re-encode lanes evaluate ``LANES`` patterns every two core cycles. Dealing runs across frame boundaries without a gap, so in steady state a frame takes 2 x 8,192 / ``LANES`` core cycles on average, and 1,024 at 16 lanes. ``ID`` gives ``LANES``.
+
+AHB-Lite port
+-------------
+
+The slave decodes a 64 KB window on ``ahb_haddr[15:0]``. A transfer starts when ``ahb_hsel`` is high, ``ahb_htrans[1]`` is high and ``ahb_hready`` is high. IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored, so bursts are taken as single transfers.
+
+A transfer gets the two-cycle ERROR response if its ``ahb_hsize`` is not 32 bits (2), if its address is not a multiple of 4, or if it addresses no register or memory. A write with an ERROR response changes nothing.
+
+.. list-table:: Address map
+   :header-rows: 1
+
+   * - address
+     - contents
+     - domain
+   * - 0x0000 to 0x1FFF
+     - generator store, 1,024 words of 64 bits, word g at 0x0000 + 8g
+     - core
+   * - 0x2000 to 0x3FFF
+     - none, ERROR
+     -
+   * - 0x4000 to 0x7FFF
+     - pattern table, 512 words of 256 bits, word w at 0x4000 + 32w
+     - core
+   * - 0x8000 to 0x80FF
+     - registers
+     - as below
+   * - 0x8100 to 0xFFFF
+     - none, ERROR
+     -
+
+Memories
+~~~~~~~~
+
+Part p of a memory word is bits 32p + 31 to 32p, at the word's address plus 4p. A generator word has parts 0 and 1, and a pattern word parts 0 to 7.
+
+A write of any part but the last goes into the staging register at the part's place and completes with OKAY. A write of the last part (1 or 7) completes the staging register with its data and writes all of it to the addressed word. The staging register is not tied to an address, so software writes the parts of each word in order, ending with the last. The staging register is one for both memories and is not cleared by a memory write.
+
+A read of any part returns that part of the word as it is in the memory, not in the staging register.
+
+Memory accesses cross into the core domain, so they have wait states. A write of a last part or a read takes about six fabric cycles, and longer while the unit that owns the memory uses it in every cycle. A write of a part other than the last also waits while an earlier last-part write is still crossing.
+
+.. list-table:: Memory write rules
+   :header-rows: 1
+
+   * - write of the last part
+     - response
+   * - generator word of code c, code c disabled and not busy
+     - OKAY, word written
+   * - generator word of code c, code c enabled or busy
+     - ERROR, nothing written
+   * - pattern word, no code enabled and no frame busy
+     - OKAY, word written
+   * - pattern word, any code enabled or any frame busy
+     - ERROR, nothing written
+
+Reads of either memory are always allowed, also while frames are decoded. A frame uses only generator words and pattern words that were written before its header was taken, because the rules above hold every such word still until the frame has left.
+
+Registers
+~~~~~~~~~
+
+Reserved bits read as zero, and writes to them are ignored. Registers of the core domain are reached through the crossing, with the same wait states as a memory read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - domain
+     - reset
+   * - 0x8000
+     - ``ID``
+     - read only
+     - fabric
+     - 0x5745_00LL, with LL = ``LANES``
+   * - 0x8004
+     - ``STATUS``
+     - read only
+     - core
+     - 0
+   * - 0x8008
+     - ``SKIPS``
+     - read, write clears
+     - core
+     - 0
+   * - 0x8010
+     - ``IRQ_STATUS``
+     - read, write one to clear
+     - fabric
+     - 0
+   * - 0x8014
+     - ``IRQ_ENABLE``
+     - read, write
+     - fabric
+     - 0
+   * - 0x8020 + 4c
+     - ``CODE_CFG`` of code c, c from 0 to 7
+     - read, write
+     - core
+     - 0
+
+Every other address from 0x8000 to 0x80FF gets ERROR.
+
+.. list-table:: ``STATUS``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - busy, one bit per code: frames of the code have been taken and their decisions have not left
+   * - 8
+     - any frame busy, of any code, decoded or not
+
+.. list-table:: ``SKIPS``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - number of skipped entries since the last clear, held at 0xFFFF_FFFF
+
+.. list-table:: ``IRQ_STATUS`` and ``IRQ_ENABLE``
+   :header-rows: 1
+
+   * - bit
+     - event
+   * - 0
+     - a decision left
+   * - 1
+     - a decision left with the framing or disabled-code flag
+   * - 2
+     - a decision left with the rank-deficient flag
+   * - 3
+     - a decision left with the skipped-entry flag
+
+``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. Events reach ``IRQ_STATUS`` a few fabric cycles after the decision leaves. Every event sets its bit, however closely events follow each other, and an event that arrives in the same cycle as a write that clears its bit leaves the bit set.
+
+.. list-table:: ``CODE_CFG``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - enable
+   * - 1
+     - length: 0 for n = 64, 1 for n = 128
+   * - 14:8
+     - dimension k
+   * - 31:15, 7:2
+     - reserved
+
+A write to ``CODE_CFG`` gets ERROR, and changes nothing, when it would change n or k while the code is enabled or busy, or when it gives a k of 0, more than 64, or with n - k over 64. Any other write is taken. The enable bit alone can be changed at any time, so software disables a code by writing its n and k back with enable 0.
+
+Reloading a code
+~~~~~~~~~~~~~~~~
+
+A frame's header is checked against ``CODE_CFG`` when it is taken, and frames that were taken while the code was enabled are decoded with it. To reload code c, software clears its enable, reads ``STATUS`` until busy bit c is clear, writes the new generator words and settings, and enables it again. A write that comes too early gets ERROR. The pattern table is reloaded the same way with every code disabled and ``STATUS`` bit 8 clear.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - AHB read of a memory while frames are decoded
+     - the read waits for a free SRAM cycle and returns the stored word; decoding is not slowed
+   * - AHB write of a memory word in use
+     - ERROR, by the write rules above
+   * - ``CODE_CFG`` write during a frame of that code
+     - enable changes take effect for headers taken after the write completes; n and k changes get ERROR
+   * - header taken in the same cycle as an enable change reaches the core
+     - the order is free: the frame is taken either as enabled or as disabled, and ``STATUS`` shows it as busy in the first case
+   * - decision held by back-pressure
+     - the beat holds; no later decision overtakes it
+   * - ``SKIPS`` write in the same core cycle as a skip
+     - the clear wins and that skip is not counted
+   * - event and ``IRQ_STATUS`` clear of the same bit
+     - the bit stays set
+
+Resets
+------
+
+``core_rst_n`` is asserted asynchronously and released at any time. While it is asserted, ``llr_ready`` and ``dec_valid`` are low from the moment of assertion, every frame in the core domain and the held decision are discarded, ``CODE_CFG``, ``SKIPS`` and the busy state are cleared, and AHB accesses to the core domain get ERROR. The fabric domain is unchanged by it. ``llr_ready`` can rise from the fourth core cycle after release, and AHB accesses to the core domain are taken from the third fabric cycle after release. Before that they get ERROR. A memory write that is crossing when ``core_rst_n`` is asserted is either made in full or not made, and gets ERROR.
+
+``fabric_rst_n`` follows AHB's HRESETn: it is asserted and released in step with ``fabric_clk``. While it is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY, ``irq`` is low, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared. The core domain goes on decoding and sending decisions. An AHB transfer that was waiting for the crossing is abandoned, and the memory word that it was writing is either written in full or not written. A transfer in the first fabric cycle after release is taken, with wait states while an abandoned crossing finishes.
+
+The contents of the generator store and pattern table survive both resets. Events of decisions that leave while ``fabric_rst_n`` is asserted are lost.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - asserted for at least
+     - because
+   * - ``core_rst_n``
+     - 10 ns (4 fabric cycles)
+     - two fabric edges to reach the crossing, two core edges to reach the core logic, and margin for the slower clock
+   * - ``fabric_rst_n``
+     - 2 fabric cycles (low at two rising edges)
+     - two core edges to reach the core side of the crossing, which the second fabric edge covers
+   * - both together
+     - the longer of the two
+     -
+
+Scan
+----
+
+``scan_en`` high shifts every scanned flop by one place per rising edge of its clock, on 32 chains from ``scan_in`` to ``scan_out``. No chain mixes the two clocks. Clock gates are open while ``scan_en`` is high. In the functional mode ``scan_en`` is held low. Synchronizer and reset-synchronizer flops are not on the chains.
