@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was checked against the requirements by working concrete cases through it: frames in ordinary operation, limits, errors and mode changes, and the budgets recomputed from the figures of the plan. Each row below is a fault that a case showed, with its fix and the test or run that covers it. Rows R1 to R12 come from the first pass over the plan and S1 to S5 from a second pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Columns 1 to 7 of the reliability order equal column 0 (n = 64, k = 32). Column 7 is searched after the sweep of the first pivot has written it, while the pivot register still holds that pivot, so it is corrected twice and becomes a false pivot. The basis is singular and every output is wrong.
+     - high
+     - Each pivot is applied to each column exactly once. A candidate read after the current sweep has written it is searched without the bypass correction.
+     - bench run review (case dependent), compared bit-exactly with the model
+   * - R2
+     - Back-to-back n = 128 frames: the recovery reads of frame F and the column writes of frame F + 2 fall inside the sweeps of another frame, which use every port of all 16 banks.
+     - high
+     - A fixed bank schedule in each frame slot, with recovery reads overlapping load writes, then elimination and the parity-column reads.
+     - bench run workload (cycles per frame), an RTL assertion that no bank port is requested twice in one cycle
+   * - R3
+     - Frame F ends with best metric 0 and frame F + 1 follows with no bubble. Its winner, with bound 20, is skipped because the lanes still compare against the 0 of frame F.
+     - medium
+     - The metric fed back to the lanes carries its frame, and a lane compares against the maximum until its own frame's value arrives.
+     - bench run review (case feedback)
+   * - R4
+     - A list entry names position 40 for a k = 32 frame, which reads a lane RAM row of another frame and adds a reliability that does not exist. A repeated position cancels in the rows but counts twice in the bound.
+     - medium
+     - Entries with a position at or above k, or a repeated position, are skipped, flagged and counted in ``SKIPS``.
+     - bench run review (case positions), runs random
+   * - R5
+     - Every pattern flips the shared position, so a frame whose hard decisions already form a codeword can be decoded to another codeword.
+     - medium
+     - The shared position has a valid bit, and the order-0 candidate seeds the selector at index -1.
+     - bench run review (cases order0 and order0_plain)
+   * - R6
+     - An IDLE transfer followed by a byte write and a word read: with every input registered first, the response of a data phase is fixed before its address phase is seen. A registered ``dec_ready`` delivers a decision twice.
+     - high
+     - The address phase is decoded from the pins into the HREADYOUT and HRESP flops, and ``dec_ready`` enables the decision register directly.
+     - bench runs ahb and backpressure
+   * - R7
+     - A master released by the same reset writes in the first fabric cycle after ``fabric_rst_n`` rises. A two-flop reset synchronizer holds the slave in reset at that edge, so the write is lost.
+     - high
+     - ``fabric_rst_n`` is released in step with ``fabric_clk``, timed at the port and used without a synchronizer.
+     - bench runs fabric_reset and reset_min
+   * - R8
+     - ``core_rst_n`` falls 100 ps after an edge. A synchronous-reset flop keeps ``llr_ready`` high to the next edge, where the demapper counts a beat that the ingress drops.
+     - medium
+     - ``llr_ready`` and ``dec_valid`` are gated by the reset synchronizer's output, which asserts with ``core_rst_n``.
+     - bench run core_reset
+   * - R9
+     - On a 280 x 200 um core the lane band was 145 um wide and its 25 macros left too little area for the 58,000 lane and reader cells (over 110% of the free area), while the other bands stood near 28%.
+     - high
+     - Each band is sized from its own macros and cells, with the lane macros in two columns of four on each side of the dispatch channel.
+     - the floorplan check (utilization per band) and the placement run records
+   * - R10
+     - The size was calibrated on synthesized cells, but scan, hold buffers at about 5,000 macro input pins, the clock tree and repair add 15 to 20%.
+     - medium
+     - ``LANES`` is set after the first synthesis and placement so that the placed count comes nearest 82,000. The locked cell figure is only a ceiling on synthesis.
+     - the sizing run record (cells per unit, synthesized and placed)
+   * - R11
+     - Registering all 8 x 256 pattern-table outputs, the eight-way select and the broadcast root needs about 7,400 cells against a budget of 5,000.
+     - medium
+     - The outputs are registered after the eight-way select, and the budget is 7,000.
+     - cells per unit at the first synthesis
+   * - R12
+     - Each lane and bank register file has a read and a write clock, so there are 78 macro clock pins, not 45.
+     - medium
+     - The tree has 78 macro sinks on the register tree, and macro arrival is checked against the flops at SS and FF.
+     - the clock tree report (from the first clock tree run)
+   * - S1
+     - Frame A of code 3 waits behind a decision held by ``dec_ready``. Software disables code 3, loads another generator and enables it again, so frame A is decoded with the new columns and leaves with a clean status.
+     - high
+     - Frames are counted per code until their decisions leave (``STATUS`` busy bits). Writes of a busy or enabled code's generator words or n and k get ERROR, and software waits for the busy bit to clear before reloading.
+     - bench run reload
+   * - S2
+     - Two malformed frames of one header beat each give error events one core cycle apart. A toggle synchronizer flips twice between two fabric samples, both events are lost and ``irq`` stays low.
+     - medium
+     - Events are held in sticky pending bits in the core domain and sent by request and acknowledge. An event during a transfer sets its bit again and is sent next.
+     - bench run malformed
+   * - S3
+     - Core reset: the asynchronously asserted reset reaches the address flops of a generator write before an edge and its write-enable flop after it, so another word is overwritten. Fabric reset: the request is seen in the core domain while the fabric reset clears address and data, so zeros are written to word 0.
+     - high
+     - The core logic is reset through two further flops, and the asynchronous output only gates the ports. The crossing's address and data registers are not reset and are held until the core side is idle.
+     - bench runs reset_min and crossing (each reset in each cycle of a transfer)
+   * - S4
+     - A0's south scan pins spread along the whole edge reach 288 um, outside the B0 outline of about 275 um, so B0 cannot keep them in place.
+     - medium
+     - Every north and south pin stays at least 20 um from the east edge of A0.
+     - the floorplan check in CI (pin keep-out)
+   * - S5
+     - From 6 to 15 lanes only 8 meets the locked rate: 11 lanes need 2 x ceil(8,192 / 11) = 1,490 cycles a frame, which the goal scales to 1,024.4.
+     - high
+     - The last round of a frame also deals the next frame's first entries, with a frame bit per lane. The workload measures over a multiple of ``LANES`` frames and prints the unrounded average.
+     - bench run workload (``FIGURE cycles_per_frame``) and the sign-off goal

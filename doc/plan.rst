@@ -1,0 +1,157 @@
+Weevil-OSD plan
+===============
+
+Weevil-OSD is an ordered-statistics decoder for short polar and PAC codes in ASAP7. A frame of up to 128 soft bits enters on the west edge, is ranked by reliability, and its code's generator matrix is reduced on the most reliable independent basis. Up to 8,192 test patterns of weight three or less are then re-encoded in ``LANES`` parallel lanes, and the candidate with the least weighted discrepancy leaves on the east edge. The block is one flat level, ``weevil``, with 45 SRAM macros. What is seen at the ports and registers is specified in the Weevil-OSD interface document. This plan gives the structure, the clocking, the floorplan and the budgets that the implementation follows.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - core_clk
+     - 952 ps (1.05 GHz) at SS, 0.63 V, 100 C, setup uncertainty 30 ps, hold 8 ps, hold also met at FF
+   * - fabric_clk
+     - 2,500 ps, asynchronous to core_clk, setup uncertainty 75 ps, hold 8 ps
+   * - modes
+     - func, and scan shift at 100 MHz
+   * - port budgets outside the block
+     - LLR stream 380 ps, decision stream 475 ps, AHB-Lite and ``irq`` 1,125 ps
+   * - size
+     - about 82,000 placed cells, 45 SRAMs
+   * - Vt mix
+     - SLVT at most 32% of cells
+   * - outline
+     - rectangle about 1.4:1, 52% utilization (A0), 58% after the east strip (B0)
+   * - layers
+     - M1 to M7, a third of the M7 tracks kept free for the chip
+   * - static IR drop
+     - at most 3% per rail
+   * - sustained rate
+     - one frame per 1,024 core cycles at 16 lanes with the full pattern list
+
+Clocks, resets and modes
+------------------------
+
+core_clk clocks the datapath and all 45 SRAMs. fabric_clk clocks the AHB-Lite slave, the fabric-side registers, the staging register, the interrupt logic and the fabric side of the crossing. The two clocks are asynchronous, and every signal between them crosses by a request and acknowledge handshake with two-flop synchronizers (``weevil_sync``). The request's address and data are held stable while it is pending and are qualified by the synchronized request. Core events reach the interrupt logic through sticky pending bits sent by a second handshake, so closely spaced events are never lost.
+
+``core_rst_n`` is asserted asynchronously and released through a two-flop reset synchronizer. Its output (``core_block``) gates ``llr_ready`` and ``dec_valid`` at once. The core logic is reset from that output through two further flops (``core_rst``), so every core flop and every SRAM input enters and leaves reset on one timed edge. ``fabric_rst_n`` follows the AHB convention for HRESETn, is timed as a fabric input and is used without a synchronizer, so a transfer in the first fabric cycle after its release is taken. Each reset is also synchronized into the other domain, where it returns that side of the crossing to idle. All logic uses a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. Only the reset synchronizers use flops with an asynchronous reset, and they are not scanned.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - core_clk
+     - fabric_clk
+     - case analysis
+   * - func
+     - 952 ps
+     - 2,500 ps
+     - ``scan_en`` = 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1, both resets inactive
+
+Capture uses the functional clocks. Both modes carry 5% OCV derates on cells and nets, and 10% on the SRAMs, whose Liberty views are typical only.
+
+Units and pipeline
+------------------
+
+Flow control is at frame granularity: a unit starts a frame only when the next unit has a free buffer for it, so no stall crosses a lane or a bank inside a frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+     - memories
+     - cycles a frame, at most
+   * - front
+     - ``weevil_front``
+     - ingress and framing checks, rank unit, generator store, in-order decision egress
+     - 4 ``fakeram_256x64``
+     - 400 (ranking), 128 (columns)
+   * - elimination engine
+     - ``weevil_engine``
+     - pivot search, sweeps, parity rows through a transpose buffer, base vector, order-0 metric, message recovery
+     - 16 ``fakeregfile_64x64``
+     - 900
+   * - re-encode unit
+     - ``weevil_reencode``
+     - pattern reader, ``LANES`` lanes, shared-row bank, selector
+     - 8 ``fakeram7_64x256``, ``LANES`` + 1 ``fakeregfile_128x64``
+     - 2 x 8,192 / ``LANES``
+   * - host
+     - ``weevil_ahb``, ``weevil_xcore``, ``weevil_reset``
+     - AHB-Lite slave, registers, crossing, interrupt, resets
+     -
+     -
+
+The engine keeps column i of the reliability order in bank i mod 16 at slot i / 16 of one of eight frame areas. The pivot search takes one cycle: the candidate, already corrected by every earlier pivot, is corrected by the current pivot, masked by the rows already used and priority-picked into the pivot register. A registered copy of the pivot then sweeps the later columns in all 16 banks, one read-modify-write per bank a cycle, so a pivot costs at most nine cycles and a dependent column one. Each pivot is applied to each column exactly once, because the row operation undoes itself when applied twice, and a pivot column is stored as found, because message recovery replays it. Each bank has one read and one write port, so the engine keeps a fixed schedule in each frame slot: the recovery reads of frame F overlap the column writes of frame F + 2, and the elimination of F + 2 and the reads of its parity columns follow.
+
+The parity columns leave through a 64 x 64 transpose buffer as k rows of n - k bits, addressed by MRB index, and are written to every lane RAM and to the shared-row bank. The base vector and the order-0 metric are accumulated as the rows go out. A round of two cycles deals ``LANES`` pattern entries, and dealing runs across frame boundaries without a gap, with a frame bit in each lane. Each lane reads its two rows, xors them with the word's shared row and the base vector, and sums the parity reliabilities where the result is set. A pattern whose bound exceeds the least metric so far for its frame is skipped and its adder stages are clock-gated. The metric fed back to the lanes carries its frame. The selector keeps the least metric, and a tie goes to the lower pattern index, so a decision never depends on when a skip takes effect. The lane RAMs, the shared-row bank and the broadcast registers are double-buffered by frame.
+
+Sizes
+-----
+
+.. list-table:: Planned synthesized cells at ``LANES`` = 16
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - re-encode lanes, 16 x 3,300
+     - 53,000
+   * - pattern reader and broadcast registers
+     - 7,000
+   * - elimination engine and transpose
+     - 14,000
+   * - front (rank unit, frame data, ingress, egress)
+     - 8,000
+   * - host (AHB slave, registers, crossing)
+     - 4,000
+   * - total
+     - 86,000
+
+Placement adds scan, hold buffers (most of them at the macro input pins, which need 50 ps of hold at every corner), the clock tree and repair buffers. ``LANES`` is set after the first synthesis and placement so that the placed count comes nearest 82,000. The counts of each run and the chosen ``LANES`` are in the run records.
+
+Floorplan
+---------
+
+Data flows west to east in vertical bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - contents
+   * - west
+     - ingress and rank unit beside the LLR pins, then the four generator macros in one column with their pins facing east
+   * - engine
+     - 16 banks in four columns of four, pins facing two vertical channels, the pivot loop and sweep control between the channels, the transpose buffer on the east side
+   * - lanes
+     - eight pattern macros in two columns with pins facing the dispatch channel between them, and the lane RAMs in columns on each side of that spine, the shared-row bank beside the dispatch
+   * - east strip, 20 um
+     - selector, decision egress and lane logic at the average density, no macro
+
+Each band is sized from its own macros and cells, because the average utilization hides a band that overflows. Macros keep R0 or MY, so their pin edges stay vertical on M4. Every north and south pin stays at least 20 um from the east edge, so that the B0 outline keeps them in place. The floorplan script finds every object by query and computes all coordinates from the die size and ``LANES``.
+
+Utilization is the standard-cell area (logic, buffers, clock tree and taps, without fill or decap) over the free placement area, which is the core area less each macro's footprint grown by its halo.
+
+Power and routing
+-----------------
+
+Signals use M1 to M7. M1 and M2 carry the standard-cell rails, M5 and M6 the straps, and vertical M7 straps form the block's supply pins. A third of the M7 tracks, in bands spread across the whole width, is kept free of every block shape for the chip's routes. Static IR drop is held to 3% of the supply on each rail, counting 1.5 mW for each 64x64 or 128x64 macro and 3 mW for each 256x64 or 64x256 macro.
+
+Clock tree and test
+-------------------
+
+core_clk is one tree over about 20,000 flops and 78 macro clock pins (each register file has a read and a write clock), with clock gates at each unit, lane and bank. The macros hang on the register tree, and their arrival is checked against the flops at SS and FF. fabric_clk is a small separate tree. Every flop is scanned except the synchronizer stages and the reset synchronizers. 32 chains of at most 1,000 flops are stitched by location after the first global placement, and no chain mixes the two clocks. Clock gates take ``scan_en`` on their test enable.
+
+Timing budget
+-------------
+
+At SS the 952 ps period less 30 ps of uncertainty, about 45 ps of derate, 80 ps of clock-to-output and 30 ps of setup leaves about 750 ps of logic. The pivot loop, the lanes' adder trees and the broadcast nets are the paths to watch. The broadcast to the lanes is a pipelined register tree, so no net spans more than a quarter of the die in one cycle. SRAM outputs (218 ps at TT, derated by 10% as a typical-only view) reach a flop in the same cycle, the pattern table's after its eight-way select.
