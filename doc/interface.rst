@@ -306,7 +306,7 @@ Reads of either memory are always allowed, also while frames are decoded. A fram
 Registers
 ~~~~~~~~~
 
-Reserved bits read as zero, and writes to them are ignored. Registers of the core domain are reached through the crossing, with the same wait states as a memory read.
+Reserved bits read as zero, and writes to them are ignored. Writes to the read-only registers complete with OKAY and change nothing. Registers of the core domain are reached through the crossing, with the same wait states as a memory read.
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +434,7 @@ Resets
 
 ``fabric_rst_n`` follows AHB's HRESETn: it is asserted and released in step with ``fabric_clk``. While it is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY, ``irq`` is low, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared. The core domain goes on decoding and sending decisions. An AHB transfer that was waiting for the crossing is abandoned, and the memory word that it was writing is either written in full or not written. A transfer in the first fabric cycle after release is taken, with wait states while an abandoned crossing finishes.
 
-The contents of the generator store and pattern table survive both resets. Events of decisions that leave while ``fabric_rst_n`` is asserted are lost.
+The contents of the generator store and pattern table survive both resets. Events of decisions that leave while ``fabric_rst_n`` is asserted are lost, and an event within three core cycles of its assertion or release may be lost or kept.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
