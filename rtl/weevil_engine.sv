@@ -57,11 +57,14 @@ module weevil_engine (
     READ_PLAIN
   } read_kind_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     EMIT_IDLE,
     EMIT_PAD,
     EMIT_WAIT,
     EMIT_ROWS,
+    EMIT_SPLIT,
+    EMIT_REFILL,
+    EMIT_FILL,
     EMIT_WEIGHTS,
     EMIT_COMMIT
   } emit_state_t;
@@ -205,6 +208,8 @@ module weevil_engine (
   logic [6:0]  elim_k;
   logic [6:0]  elim_m;
   logic [2:0]  elim_area;
+  logic [6:0]  first_parity;
+  logic        parity_seen;
   logic        row_valid;
   logic        plain_request;
   logic        sweep_active;
@@ -378,6 +383,8 @@ module weevil_engine (
         elim_m        <= {pending_n128, 6'd0} + 7'd64 - pending_k;
         elim_n128     <= pending_n128;
         elim_area     <= pending_area;
+        first_parity  <= {pending_n128, 6'h3f};
+        parity_seen   <= 1'b0;
         row_valid     <= 1'b0;
         plain_request <= 1'b1;
         sweep_active  <= 1'b0;
@@ -388,12 +395,41 @@ module weevil_engine (
         sweep_row     <= sweep_row_next;
         sweep_low     <= sweep_low_next;
         elim_count    <= count_next;
+        if (search & ~found & ~parity_seen) begin
+          first_parity <= elim_index;
+          parity_seen  <= 1'b1;
+        end
         if (elim_index_load)
           elim_index <= elim_index + 7'd1;
         if (elim_done)
           elim_active <= 1'b0;
       end
     end
+  end
+
+  // single column reads for recovery and refill, the refill has the port first and the walk waits
+  logic        refill_read;
+  logic [6:0]  refill_position;
+  logic        fetch_read;
+  logic [3:0]  fetch_bank;
+  logic [5:0]  fetch_address;
+  logic [1:0]  fetch_valid;
+  logic [3:0]  fetch_stage_bank [2];
+  logic [63:0] fetch_column;
+
+  assign fetch_read    = walk_read | refill_read;
+  assign fetch_bank    = refill_read ? refill_position[3:0] : walk_bank;
+  assign fetch_address = refill_read ? {elim_area, refill_position[6:4]} : walk_address;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      fetch_valid <= '0;
+    else
+      fetch_valid <= {fetch_valid[0], fetch_read};
+    fetch_stage_bank[0] <= fetch_bank;
+    fetch_stage_bank[1] <= fetch_stage_bank[0];
+    if (fetch_valid[1])
+      fetch_column <= read_data[fetch_stage_bank[1]];
   end
 
   // bank ports
@@ -418,15 +454,16 @@ module weevil_engine (
         read_enable[b]  <= 1'b0;
         write_enable[b] <= 1'b0;
       end else begin
-        read_enable[b]  <= (issue_kind != READ_NONE) | (walk_read & (walk_bank == 4'(b)));
+        read_enable[b]  <= (issue_kind != READ_NONE) | (fetch_read & (fetch_bank == 4'(b)));
         write_enable[b] <= load_bank[b] | flip[b];
       end
-      read_address[b]  <= walk_read ? walk_address : {elim_area, issue_row};
+      read_address[b]  <= fetch_read ? fetch_address : {elim_area, issue_row};
       write_address[b] <= load_bank[b] ? {beat_area, beat_index[6:4]} : {elim_area, capture_row};
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !((issue_kind != READ_NONE) & walk_read));
+  assert property (@(posedge clk) disable iff (rst) !((issue_kind != READ_NONE) & fetch_read));
+  assert property (@(posedge clk) disable iff (rst) !(walk_read & refill_read));
   assert property (@(posedge clk) disable iff (rst) (load_bank & flip) == 16'd0);
 
   // classification, applied one cycle after the search
@@ -463,11 +500,19 @@ module weevil_engine (
   logic       parity_pad;
   logic       rows_shift;
   logic       weights_shift;
+  logic       refill_parity;
+  logic [2:0] refill_stage;
+  logic [6:0] refill_fill;
+  logic       refill_push;
+  logic       refill_pad;
 
   assign basis_pad     = (emit_state == EMIT_PAD) & ~basis_fill[6];
   assign parity_pad    = (emit_state == EMIT_PAD) & ~parity_fill[6];
   assign rows_shift    = (emit_state == EMIT_ROWS);
   assign weights_shift = (emit_state == EMIT_WEIGHTS);
+  assign refill_read   = (emit_state == EMIT_REFILL) & refill_parity;
+  assign refill_push   = refill_stage[2];
+  assign refill_pad    = (emit_state == EMIT_FILL) & (refill_stage == 3'd0) & ~refill_fill[6];
 
   assign walk_grant = walk_waiting & ~elim_active;
   assign elim_start = pending_valid & ~loading & ~elim_active & ~elim_finish & ~context_push
@@ -485,9 +530,9 @@ module weevil_engine (
     .clk          (clk),
     .scan_en      (scan_en),
     .clear        (elim_start),
-    .push_column  (parity_push),
-    .pad_column   (parity_pad),
-    .column       (candidate_q),
+    .push_column  (parity_push | refill_push),
+    .pad_column   (parity_pad | refill_pad),
+    .column       (refill_push ? fetch_column[63:32] : candidate_q[31:0]),
     .set_row      (basis_push),
     .row_select   (select_q),
     .row_number   (class_number),
@@ -563,6 +608,8 @@ module weevil_engine (
   always_ff @(posedge map_clk)
     pivot_map <= {found_q, pivot_map[127:1]};
 
+  assign refill_parity = ~pivot_map[elim_n128 ? refill_position : {1'b1, refill_position[5:0]}];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       elim_finish  <= 1'b0;
@@ -588,6 +635,19 @@ module weevil_engine (
         EMIT_ROWS: begin
           if (emit_count == elim_k - 7'd1)
             emit_state <= EMIT_WEIGHTS;
+          else if (emit_count == 7'd31)
+            emit_state <= EMIT_SPLIT;
+        end
+        EMIT_SPLIT: begin
+          emit_state <= EMIT_REFILL;
+        end
+        EMIT_REFILL: begin
+          if (refill_position == last_index)
+            emit_state <= EMIT_FILL;
+        end
+        EMIT_FILL: begin
+          if (refill_fill[6])
+            emit_state <= EMIT_ROWS;
         end
         EMIT_WEIGHTS: begin
           if (emit_count == 7'd63)
@@ -620,8 +680,25 @@ module weevil_engine (
 
     if ((emit_state == EMIT_WAIT) | (rows_shift & (emit_count == elim_k - 7'd1)))
       emit_count <= '0;
-    else
+    else if (rows_shift | weights_shift)
       emit_count <= emit_count + 7'd1;
+
+    // positions ahead of the first parity column are all pivots
+    if (emit_state == EMIT_SPLIT) begin
+      refill_position <= first_parity;
+      refill_fill     <= '0;
+    end else begin
+      if (emit_state == EMIT_REFILL)
+        refill_position <= refill_position + 7'd1;
+      refill_fill <= refill_fill + 7'(refill_push | refill_pad);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      refill_stage <= '0;
+    else
+      refill_stage <= {refill_stage[1:0], refill_read};
   end
 
   assign row_write     = rows_shift;
@@ -668,11 +745,12 @@ module weevil_engine (
     .win_skipped         (win_skipped),
     .walk_waiting        (walk_waiting),
     .walk_grant          (walk_grant),
+    .walk_stall          (refill_read),
     .walk_busy           (walk_busy),
     .walk_read           (walk_read),
     .walk_bank           (walk_bank),
     .walk_address        (walk_address),
-    .read_data           (read_data),
+    .column              (fetch_column),
     .res_valid           (res_valid),
     .res_ready           (res_ready),
     .res_data            (res_data),

@@ -26,11 +26,12 @@ module weevil_engine_recover (
 
   output logic              walk_waiting,
   input  logic              walk_grant,
+  input  logic              walk_stall,
   output logic              walk_busy,
   output logic              walk_read,
   output logic [3:0]        walk_bank,
   output logic [5:0]        walk_address,
-  input  logic [15:0][63:0] read_data,
+  input  logic [63:0]       column,
 
   output logic              res_valid,
   input  logic              res_ready,
@@ -127,9 +128,7 @@ module weevil_engine_recover (
   logic [5:0]  member [2];
   logic [6:0]  walk_index;
   logic [63:0] word;
-  logic [63:0] column;
   logic [2:0]  stage_valid;
-  logic [3:0]  stage_bank [2];
   logic        accept;
   logic        prep;
   logic        apply;
@@ -183,11 +182,13 @@ module weevil_engine_recover (
 
   // walk over the columns, last first
   logic [6:0] pivot_position;
+  logic       walk_hold;
 
   assign pivot_position = context_n128[0] ? walk_index : {1'b1, walk_index[5:0]};
   assign walk_waiting   = (state == REC_WAIT);
   assign walk_busy      = (state == REC_WALK) | (state == REC_DRAIN);
-  assign walk_read      = (state == REC_WALK) & context_pivots[0][pivot_position];
+  assign walk_hold      = walk_stall & context_pivots[0][pivot_position];
+  assign walk_read      = (state == REC_WALK) & context_pivots[0][pivot_position] & ~walk_stall;
   assign walk_bank      = walk_index[3:0];
   assign walk_address   = {context_area[0], walk_index[6:4]};
 
@@ -211,7 +212,7 @@ module weevil_engine_recover (
             state <= REC_WALK;
         end
         REC_WALK: begin
-          if (walk_index == 7'd0)
+          if ((walk_index == 7'd0) & ~walk_hold)
             state <= REC_DRAIN;
         end
         REC_DRAIN: begin
@@ -228,11 +229,6 @@ module weevil_engine_recover (
   end
 
   always_ff @(posedge clk) begin
-    stage_bank[0] <= walk_bank;
-    stage_bank[1] <= stage_bank[0];
-    if (stage_valid[1])
-      column <= read_data[stage_bank[1]];
-
     if (accept) begin
       step          <= 2'd0;
       member_valid  <= {win_b_valid, win_a_valid, win_shared_valid};
@@ -252,7 +248,7 @@ module weevil_engine_recover (
     if (walk_grant) begin
       walk_index    <= context_n128[0] ? 7'd127 : 7'd63;
       compare_index <= 6'(context_k[0] - 7'd1);
-    end else if (state == REC_WALK) begin
+    end else if ((state == REC_WALK) & ~walk_hold) begin
       walk_index <= walk_index - 7'd1;
     end
     if (apply)

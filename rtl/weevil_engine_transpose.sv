@@ -4,7 +4,7 @@ module weevil_engine_transpose (
   input  logic        clear,
   input  logic        push_column,
   input  logic        pad_column,
-  input  logic [63:0] column,
+  input  logic [31:0] column,
   input  logic        set_row,
   input  logic [63:0] row_select,
   input  logic [5:0]  row_number,
@@ -17,13 +17,13 @@ module weevil_engine_transpose (
   output logic [63:0] hard_by_row
 );
 
-  logic [63:0] bits [64];
+  logic [63:0] bits [32];
   logic [5:0]  index [64];
   logic [63:0] hard;
   logic        bits_clk;
   logic        index_clk;
 
-  // parity bits
+  // parity bits of 32 pivot rows, the upper rows are loaded again from the banks
   weevil_clock_gate u_bits_gate (
     .clk         (clk),
     .enable      (push_column | pad_column | shift_rows),
@@ -33,9 +33,9 @@ module weevil_engine_transpose (
 
   // columns enter at bit 63 and move down, so after 64 shifts column t sits at bit t
   always_ff @(posedge bits_clk) begin
-    for (int r = 0; r < 64; r++) begin
+    for (int r = 0; r < 32; r++) begin
       if (shift_rows)
-        bits[r] <= (r == 63) ? 64'd0 : bits[r + 1];
+        bits[r] <= (r == 31) ? 64'd0 : bits[r + 1];
       else
         bits[r] <= {push_column & column[r], bits[r][63:1]};
     end
