@@ -1,0 +1,13 @@
+# how each step's tool is called, by the names that the stage rules in flow/ use
+
+THREADS ?= 8
+
+# synthesis: a Tcl script that reads its inputs from the environment
+SYNTH = gatesyn tools/synth.tcl
+
+# layout: OpenROAD commands and Tcl
+LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS)
+layout_run = $(LAYOUT) -log $(2) $(1)
+
+# pictures and other open-tool steps that need OpenROAD itself
+OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
