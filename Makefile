@@ -1,0 +1,29 @@
+# weevil: RTL to placed database, checks and sign-off
+
+SHELL := /bin/bash
+PYTHON ?= python3
+BUILD ?= build
+
+-include tools/tools.mk
+-include flow/weevil.mk
+
+.PHONY: cases check-cases lint bench early check-floorplan ci signoff
+
+# test vectors from the reference model
+cases:
+	$(PYTHON) model/make_cases.py
+
+check-cases:
+	rm -rf $(BUILD)/cases
+	$(PYTHON) model/make_cases.py --out $(BUILD)/cases
+	diff -r $(BUILD)/cases tests/cases
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module weevil rtl/*.sv sim/macros/*.v sim/cells/*.v
+
+# function checks of the sign-off on the sources
+bench:
+	signoff run signoff/weevil.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+early: $(BUILD)/weevil/place/weevil.def
+	signoff run signoff/weevil.toml --early $(BUILD)/weevil/place/weevil.def --out $(BUILD)/signoff/early

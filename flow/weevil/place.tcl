@@ -1,0 +1,43 @@
+source $::env(FLOW_SETUP)
+set flow_dir [file dirname [info script]]
+source $flow_dir/../lib/common.tcl
+set_thread_count $threads
+
+load_stage floorplan
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# a first spread by wire length gives the flops the places that the chains follow
+global_placement -density $place_density
+file mkdir $::env(FLOW_BUILD)/place
+source $flow_dir/scan_stitch.tcl
+
+# each scan port takes the clock of its chain only once the chain exists
+read_sdc $::env(FLOW_SDC)
+
+global_placement -incremental -density $place_density -timing_driven -routability_driven
+
+# drop the light pin channels before repair and legalization, which may fill them.
+# Taps under a blockage would also fail the placement check.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+set reports $::env(FLOW_BUILD)/place
+report_design_area > $reports/area.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+report_worst_slack -max > $reports/slack.txt
+report_tns >> $reports/slack.txt
+report_checks -path_delay max > $reports/paths.txt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end >> $reports/paths.txt
+
+save_stage place
