@@ -47,6 +47,16 @@ module weevil_lane #(
       phase <= ~phase;
   end
 
+  // registers that load once a round
+  logic round_clk;
+
+  weevil_clock_gate u_round_gate (
+    .clk         (clk),
+    .enable      (phase),
+    .test_enable (scan_en),
+    .gated_clk   (round_clk)
+  );
+
   // entry of the current round
   logic       entry_q_eval;
   logic       entry_q_buffer;
@@ -66,17 +76,15 @@ module weevil_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase) begin
-      entry_q_buffer <= entry_buffer;
-      entry_q_gen <= entry_gen;
-      entry_q_a_valid <= entry_a_valid;
-      entry_q_a <= entry_a;
-      entry_q_b_valid <= entry_b_valid;
-      entry_q_b <= entry_b;
-      entry_q_pair <= entry_pair;
-      entry_q_slot <= entry_slot;
-    end
+  always_ff @(posedge round_clk) begin
+    entry_q_buffer <= entry_buffer;
+    entry_q_gen <= entry_gen;
+    entry_q_a_valid <= entry_a_valid;
+    entry_q_a <= entry_a;
+    entry_q_b_valid <= entry_b_valid;
+    entry_q_b <= entry_b;
+    entry_q_pair <= entry_pair;
+    entry_q_slot <= entry_slot;
   end
 
   // row memory, row A in the first cycle of a round and row B in the second
@@ -163,9 +171,8 @@ module weevil_lane #(
   // row A with the shared row and base vector
   logic [63:0] partial;
 
-  always_ff @(posedge clk) begin
-    if (phase)
-      partial <= row_masked ^ shared_row;
+  always_ff @(posedge round_clk) begin
+    partial <= row_masked ^ shared_row;
   end
 
   // set and bound, one stage per round
@@ -183,13 +190,11 @@ module weevil_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase) begin
-      first_buffer <= entry_q_buffer;
-      first_gen <= entry_q_gen;
-      first_set <= {shared_valid, shared_position, entry_q_a_valid, entry_q_a, entry_q_b_valid, entry_q_b};
-      first_bound <= 9'(entry_q_pair) + 9'(shared_weight);
-    end
+  always_ff @(posedge round_clk) begin
+    first_buffer <= entry_q_buffer;
+    first_gen <= entry_q_gen;
+    first_set <= {shared_valid, shared_position, entry_q_a_valid, entry_q_a, entry_q_b_valid, entry_q_b};
+    first_bound <= 9'(entry_q_pair) + 9'(shared_weight);
   end
 
   // bound against the best metric of the same frame
@@ -212,11 +217,29 @@ module weevil_lane #(
 
   assign adder_enable = live | second_live | third_live;
 
+  logic early_clk;
+  logic late_clk;
+
   weevil_clock_gate u_adder_gate (
     .clk         (clk),
     .enable      (adder_enable),
     .test_enable (scan_en),
     .gated_clk   (adder_clk)
+  );
+
+  // the same stages split by the half of the round in which they load
+  weevil_clock_gate u_early_gate (
+    .clk         (clk),
+    .enable      (adder_enable && phase),
+    .test_enable (scan_en),
+    .gated_clk   (early_clk)
+  );
+
+  weevil_clock_gate u_late_gate (
+    .clk         (clk),
+    .enable      (adder_enable && !phase),
+    .test_enable (scan_en),
+    .gated_clk   (late_clk)
   );
 
   logic        second_buffer;
@@ -232,13 +255,11 @@ module weevil_lane #(
     end
   end
 
-  always_ff @(posedge adder_clk) begin
-    if (!phase) begin
-      second_buffer <= first_buffer;
-      second_set <= first_set;
-      second_bound <= first_bound;
-      discrepancy <= partial ^ row_masked;
-    end
+  always_ff @(posedge late_clk) begin
+    second_buffer <= first_buffer;
+    second_set <= first_set;
+    second_bound <= first_bound;
+    discrepancy <= partial ^ row_masked;
   end
 
   // parity weights of the entry's frame, low half then high half
@@ -267,33 +288,23 @@ module weevil_lane #(
       sum1[i] <= level2[i];
   end
 
-  logic [9:0]  level3 [4];
-  logic [10:0] level4 [2];
-  logic [11:0] level5;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++)
-      level3[i] = 10'(sum1[2*i]) + 10'(sum1[2*i+1]);
-    for (int i = 0; i < 2; i++)
-      level4[i] = 11'(level3[2*i]) + 11'(level3[2*i+1]);
-    level5 = 12'(level4[0]) + 12'(level4[1]);
-  end
-
+  // one sum of eight terms, so that synthesis can build a carry-save tree
   logic [11:0] sum2;
-  logic [11:0] low_sum;
 
   always_ff @(posedge adder_clk) begin
-    sum2 <= level5;
-  end
-
-  always_ff @(posedge adder_clk) begin
-    if (phase)
-      low_sum <= sum2;
+    sum2 <= 12'(sum1[0]) + 12'(sum1[1]) + 12'(sum1[2]) + 12'(sum1[3])
+          + 12'(sum1[4]) + 12'(sum1[5]) + 12'(sum1[6]) + 12'(sum1[7]);
   end
 
   logic        third_buffer;
   logic [20:0] third_set;
   logic [8:0]  third_bound;
+  logic [12:0] low_sum;
+
+  // the bound is added to the low half, which holds while the high half is summed
+  always_ff @(posedge early_clk) begin
+    low_sum <= 13'(sum2) + 13'(third_bound);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -303,12 +314,10 @@ module weevil_lane #(
     end
   end
 
-  always_ff @(posedge adder_clk) begin
-    if (!phase) begin
-      third_buffer <= second_buffer;
-      third_set <= second_set;
-      third_bound <= second_bound;
-    end
+  always_ff @(posedge late_clk) begin
+    third_buffer <= second_buffer;
+    third_set <= second_set;
+    third_bound <= second_bound;
   end
 
   // metric of the entry
@@ -320,12 +329,10 @@ module weevil_lane #(
     end
   end
 
-  always_ff @(posedge adder_clk) begin
-    if (!phase) begin
-      result_buffer <= third_buffer;
-      result_set <= third_set;
-      result_metric <= 14'(low_sum) + 14'(sum2) + 14'(third_bound);
-    end
+  always_ff @(posedge late_clk) begin
+    result_buffer <= third_buffer;
+    result_set <= third_set;
+    result_metric <= 14'(low_sum) + 14'(sum2);
   end
 
 endmodule

@@ -61,6 +61,10 @@ module weevil_pattern_reader #(
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int ENTRY_BITS = 23;
 
+  // every cut and every round is a multiple of STEP entries, so the offset bits below it stay zero
+  localparam int STEP = ((LANES % 16) == 0) ? 16 : ((LANES % 8) == 0) ? 8 : ((LANES % 4) == 0) ? 4 : ((LANES % 2) == 0) ? 2 : 1;
+  localparam logic [3:0] OFFSET_MASK = 4'(16 - STEP);
+
   logic phase;
 
   always_ff @(posedge clk) begin
@@ -77,17 +81,47 @@ module weevil_pattern_reader #(
   logic        committed [2];
   logic [6:0]  basis_weight [2][64];
 
-  always_ff @(posedge clk) begin
-    if (commit) begin
-      frame_k[commit_buffer] <= commit_k;
-      frame_base[commit_buffer] <= commit_base;
-      frame_null[commit_buffer] <= commit_rank_deficient;
-    end
-  end
+  for (genvar b = 0; b < 2; b++) begin : g_frame
+    logic        frame_clk;
+    logic [6:0]  k_q;
+    logic [63:0] base_q;
+    logic        null_q;
 
-  always_ff @(posedge clk) begin
-    if (weight_write)
-      basis_weight[weight_buffer][weight_index] <= weight_basis;
+    weevil_clock_gate u_frame_gate (
+      .clk         (clk),
+      .enable      (commit && commit_buffer == 1'(b)),
+      .test_enable (scan_en),
+      .gated_clk   (frame_clk)
+    );
+
+    always_ff @(posedge frame_clk) begin
+      k_q <= commit_k;
+      base_q <= commit_base;
+      null_q <= commit_rank_deficient;
+    end
+
+    assign frame_k[b] = k_q;
+    assign frame_base[b] = base_q;
+    assign frame_null[b] = null_q;
+
+    // one gate per table entry is far smaller than an enable on every bit
+    for (genvar j = 0; j < 64; j++) begin : g_basis
+      logic       basis_clk;
+      logic [6:0] basis_q;
+
+      weevil_clock_gate u_basis_gate (
+        .clk         (clk),
+        .enable      (weight_write && weight_buffer == 1'(b) && weight_index == 6'(j)),
+        .test_enable (scan_en),
+        .gated_clk   (basis_clk)
+      );
+
+      always_ff @(posedge basis_clk) begin
+        basis_q <= weight_basis;
+      end
+
+      assign basis_weight[b][j] = basis_q;
+    end
   end
 
   // issue of pattern words
@@ -144,9 +178,9 @@ module weevil_pattern_reader #(
     end
   end
 
+  // the host holds the write data from request to acknowledge, so no enable is needed
   always_ff @(posedge clk) begin
-    if (serve && pat_write)
-      ram_wdata <= pat_wdata;
+    ram_wdata <= pat_wdata;
   end
 
   for (genvar m = 0; m < 8; m++) begin : g_pattern_ram
@@ -248,8 +282,9 @@ module weevil_pattern_reader #(
     end
   end
 
-  // word stage, on its own clock gate
+  // word stage
   logic word_clk;
+  logic load_clk;
 
   weevil_clock_gate u_word_gate (
     .clk         (clk),
@@ -258,14 +293,24 @@ module weevil_pattern_reader #(
     .gated_clk   (word_clk)
   );
 
-  logic [6:0]   word_header;
-  logic [239:0] word_entries;
-  logic         word_valid;
-  logic         word_buffer;
-  logic         word_gen;
-  logic         word_first;
-  logic         word_last;
-  logic [1:0]   chunk;
+  weevil_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (second_valid),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  logic [6:0]            word_header;
+  logic [239:0]          word_entries;
+  logic                  word_valid;
+  logic                  word_buffer;
+  logic                  word_gen;
+  logic                  word_first;
+  logic                  word_last;
+  logic [INDEX_BITS-1:0] word_slot;
+  logic [INDEX_BITS-1:0] fill;
+  logic [1:0]            chunk;
+  logic [239:0]          entry_mask;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -285,15 +330,29 @@ module weevil_pattern_reader #(
     end
   end
 
-  always_ff @(posedge word_clk) begin
-    if (second_valid) begin
-      word_header <= second_null ? 7'd0 : selected[6:0];
-      word_entries <= second_null ? '0 : selected[255:16];
-      word_buffer <= second_buffer;
-      word_gen <= second_gen;
-      word_first <= second_word == 9'd0;
-      word_last <= second_null || selected[7] || second_word == 9'd511;
-    end
+  // a rank-deficient frame reads no word, so only the valid bits of the stale output are cleared
+  always_comb begin
+    entry_mask = '1;
+    for (int e = 0; e < 16; e++)
+      entry_mask[e*15 + 14] = !second_null;
+  end
+
+  always_ff @(posedge load_clk) begin
+    word_header <= {selected[6] && !second_null, selected[5:0]};
+    word_entries <= selected[255:16] & entry_mask;
+    word_buffer <= second_buffer;
+    word_gen <= second_gen;
+    word_first <= second_word == 9'd0;
+    word_last <= second_null || selected[7] || second_word == 9'd511;
+    word_slot <= fill;
+  end
+
+  // queue slots are handed out in read order
+  always_ff @(posedge clk) begin
+    if (rst)
+      fill <= '0;
+    else if (second_valid)
+      fill <= (32'(fill) == DEPTH - 1) ? '0 : fill + 1'b1;
   end
 
   // the list length is learnt on the first frame after a table write
@@ -315,16 +374,19 @@ module weevil_pattern_reader #(
   end
 
   // shared row of the word, xor the base vector
-  logic        shared_read;
-  logic [6:0]  shared_address;
-  logic [63:0] shared_data;
-  logic        shared_hit;
-  logic        shared_buffer;
-  logic        shared_write;
-  logic [6:0]  shared_write_address;
-  logic [63:0] shared_write_data;
-  logic [63:0] shared_word;
-  logic [63:0] shared_held;
+  logic                  shared_read;
+  logic [6:0]            shared_address;
+  logic [63:0]           shared_data;
+  logic                  shared_hit;
+  logic                  shared_buffer;
+  logic                  shared_write;
+  logic [6:0]            shared_write_address;
+  logic [63:0]           shared_write_data;
+  logic [63:0]           shared_word;
+  logic                  shared_issued;
+  logic                  shared_returned;
+  logic [INDEX_BITS-1:0] issued_slot;
+  logic [INDEX_BITS-1:0] returned_slot;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -359,9 +421,6 @@ module weevil_pattern_reader #(
     .write_data    (shared_write_data)
   );
 
-  logic shared_issued;
-  logic shared_returned;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       shared_issued <= 1'b0;
@@ -375,14 +434,11 @@ module weevil_pattern_reader #(
   always_ff @(posedge clk) begin
     shared_hit <= shared_read;
     shared_buffer <= shared_address[6];
+    issued_slot <= fill;
+    returned_slot <= issued_slot;
   end
 
   assign shared_word = (shared_data & {64{shared_hit}}) ^ frame_base[shared_buffer];
-
-  always_ff @(posedge word_clk) begin
-    if (shared_returned)
-      shared_held <= shared_word;
-  end
 
   // skip rules and bounds, GROUP entries a cycle
   logic [6:0]  k;
@@ -444,17 +500,7 @@ module weevil_pattern_reader #(
       skip_count <= 5'($countones(check_skip));
   end
 
-  // checked word, complete one cycle after its last chunk
-  logic [ENTRY_BITS-1:0] checked_entry [16];
-  logic                  checked_ready;
-  logic                  checked_buffer;
-  logic                  checked_gen;
-  logic                  checked_first;
-  logic                  checked_last;
-  logic                  checked_skipped;
-  logic                  checked_shared_valid;
-  logic [5:0]            checked_shared;
-  logic [6:0]            checked_weight;
+  logic checked_ready;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -463,30 +509,88 @@ module weevil_pattern_reader #(
       checked_ready <= word_valid && 32'(chunk) == CHUNKS - 1;
   end
 
-  always_ff @(posedge word_clk) begin
-    if (word_valid) begin
-      for (int g = 0; g < GROUP; g++) begin
-        for (int c = 0; c < CHUNKS; c++) begin
-          if (32'(chunk) == c)
-            checked_entry[c*GROUP + g] <= check_entry[g];
+  assign push = checked_ready;
+
+  // queue slots, written in place by the checks and by the shared row
+  logic [ENTRY_BITS-1:0] queue_entry [DEPTH][16];
+  logic [63:0]           queue_shared_row [DEPTH];
+  logic [6:0]            queue_weight [DEPTH];
+  logic                  queue_shared_valid [DEPTH];
+  logic [5:0]            queue_shared [DEPTH];
+  logic                  queue_buffer [DEPTH];
+  logic                  queue_gen [DEPTH];
+  logic                  queue_first [DEPTH];
+  logic                  queue_last [DEPTH];
+  logic                  queue_skipped [DEPTH];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic        chunk_clk [CHUNKS];
+    logic        row_clk;
+    logic [63:0] row_q;
+    logic [6:0]  weight_q;
+    logic        shared_valid_q;
+    logic [5:0]  shared_q;
+    logic        buffer_q;
+    logic        gen_q;
+    logic        first_q;
+    logic        last_q;
+    logic        skipped_q;
+
+    for (genvar c = 0; c < CHUNKS; c++) begin : g_chunk
+      weevil_clock_gate u_chunk_gate (
+        .clk         (clk),
+        .enable      (word_valid && 32'(word_slot) == i && 32'(chunk) == c),
+        .test_enable (scan_en),
+        .gated_clk   (chunk_clk[c])
+      );
+
+      for (genvar g = 0; g < GROUP; g++) begin : g_entry
+        logic [ENTRY_BITS-1:0] entry_q;
+
+        always_ff @(posedge chunk_clk[c]) begin
+          entry_q <= check_entry[g];
         end
-      end
-      if (chunk == 2'd0) begin
-        checked_buffer <= word_buffer;
-        checked_gen <= word_gen;
-        checked_first <= word_first;
-        checked_last <= word_last;
-        checked_shared_valid <= shared_valid;
-        checked_shared <= shared_position;
-        checked_weight <= shared_weight;
-        checked_skipped <= |check_skip;
-      end else if (|check_skip) begin
-        checked_skipped <= 1'b1;
+
+        assign queue_entry[i][c*GROUP + g] = entry_q;
       end
     end
-  end
 
-  assign push = checked_ready;
+    always_ff @(posedge chunk_clk[0]) begin
+      weight_q <= shared_weight;
+      shared_valid_q <= shared_valid;
+      shared_q <= shared_position;
+      buffer_q <= word_buffer;
+      gen_q <= word_gen;
+      first_q <= word_first;
+      last_q <= word_last;
+    end
+
+    always_ff @(posedge clk) begin
+      if (word_valid && 32'(word_slot) == i)
+        skipped_q <= (chunk != 2'd0 && skipped_q) || |check_skip;
+    end
+
+    weevil_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (shared_returned && 32'(returned_slot) == i),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_q <= shared_word;
+    end
+
+    assign queue_shared_row[i] = row_q;
+    assign queue_weight[i] = weight_q;
+    assign queue_shared_valid[i] = shared_valid_q;
+    assign queue_shared[i] = shared_q;
+    assign queue_buffer[i] = buffer_q;
+    assign queue_gen[i] = gen_q;
+    assign queue_first[i] = first_q;
+    assign queue_last[i] = last_q;
+    assign queue_skipped[i] = skipped_q;
+  end
 
   // issue and frame control
   always_ff @(posedge clk) begin
@@ -535,21 +639,25 @@ module weevil_pattern_reader #(
     end
   end
 
-  // queue of checked words
-  logic [ENTRY_BITS-1:0] queue_entry [DEPTH][16];
-  logic [63:0]           queue_shared_row [DEPTH];
-  logic [6:0]            queue_weight [DEPTH];
-  logic                  queue_shared_valid [DEPTH];
-  logic [5:0]            queue_shared [DEPTH];
-  logic                  queue_buffer [DEPTH];
-  logic                  queue_gen [DEPTH];
-  logic                  queue_first [DEPTH];
-  logic                  queue_last [DEPTH];
-  logic                  queue_skipped [DEPTH];
+  // window of the oldest WORDS words, read in place
+  logic [INDEX_BITS-1:0] head;
+  logic [INDEX_BITS-1:0] window_slot [WORDS];
+  logic                  window_first [WORDS];
+  logic                  window_last [WORDS];
+  logic                  window_buffer [WORDS];
+  logic                  window_gen [WORDS];
+  logic                  window_skipped [WORDS];
 
-  logic [63:0] push_shared_row;
-
-  assign push_shared_row = (CHUNKS == 1) ? shared_word : shared_held;
+  always_comb begin
+    for (int j = 0; j < WORDS; j++) begin
+      window_slot[j] = (32'(head) + j >= DEPTH) ? INDEX_BITS'(32'(head) + j - DEPTH) : INDEX_BITS'(32'(head) + j);
+      window_first[j] = queue_first[window_slot[j]];
+      window_last[j] = queue_last[window_slot[j]];
+      window_buffer[j] = queue_buffer[window_slot[j]];
+      window_gen[j] = queue_gen[window_slot[j]];
+      window_skipped[j] = queue_skipped[window_slot[j]];
+    end
+  end
 
   // dealing, one round every two cycles
   logic [3:0] offset;
@@ -573,11 +681,11 @@ module weevil_pattern_reader #(
       position = 6'(j * 16) - 6'(offset);
       if (32'(count) <= j) begin
         cut = (j == 0) ? 6'd0 : position;
-        boundary = (j > 0) && queue_last[j > 0 ? j - 1 : 0];
+        boundary = (j > 0) && window_last[j > 0 ? j - 1 : 0];
         blocked = 1'b0;
-      end else if (queue_first[j] && !slot_free[queue_buffer[j]] && (j > 0 || offset == 4'd0)) begin
+      end else if (window_first[j] && !slot_free[window_buffer[j]] && (j > 0 || offset == 4'd0)) begin
         cut = (j == 0) ? 6'd0 : position;
-        boundary = (j > 0) && queue_last[j > 0 ? j - 1 : 0];
+        boundary = (j > 0) && window_last[j > 0 ? j - 1 : 0];
         blocked = 1'b1;
       end
     end
@@ -602,7 +710,7 @@ module weevil_pattern_reader #(
   always_comb begin
     for (int j = 0; j < WORDS; j++) begin
       for (int e = 0; e < 16; e++)
-        window[j*16 + e] = queue_entry[j][e];
+        window[j*16 + e] = queue_entry[window_slot[j]][e];
     end
     for (int i = 0; i < WORDS * 16; i++)
       shifted[0][i] = window[i];
@@ -632,7 +740,7 @@ module weevil_pattern_reader #(
         round_end <= '0;
         round_skipped <= '0;
         if (deal) begin
-          offset <= reach[3:0];
+          offset <= reach[3:0] & OFFSET_MASK;
           for (int l = 0; l < LANES; l++) begin
             if (6'(l) < dealt)
               lane_eval[l] <= shifted[4][l][0];
@@ -640,13 +748,13 @@ module weevil_pattern_reader #(
           for (int j = 0; j < WORDS; j++) begin
             logic [5:0] position;
             position = 6'(j * 16) - 6'(offset);
-            if (queue_first[j] && (j > 0 || offset == 4'd0) && position < dealt && 32'(count) > j)
-              start[queue_buffer[j]] <= 1'b1;
+            if (window_first[j] && (j > 0 || offset == 4'd0) && position < dealt && 32'(count) > j)
+              start[window_buffer[j]] <= 1'b1;
             if (32'(pops) > j) begin
-              if (queue_last[j])
-                round_end[queue_buffer[j]] <= 1'b1;
-              if (queue_skipped[j])
-                round_skipped[queue_buffer[j]] <= 1'b1;
+              if (window_last[j])
+                round_end[window_buffer[j]] <= 1'b1;
+              if (window_skipped[j])
+                round_skipped[window_buffer[j]] <= 1'b1;
             end
           end
         end
@@ -654,34 +762,42 @@ module weevil_pattern_reader #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase) begin
-      for (int l = 0; l < LANES; l++) begin
-        logic [5:0] position;
-        logic [1:0] slot;
-        position = 6'(offset) + 6'(l);
-        slot = 2'(position >> 4);
-        lane_a_valid[l] <= shifted[4][l][1];
-        lane_a[l*6 +: 6] <= shifted[4][l][7:2];
-        lane_b_valid[l] <= shifted[4][l][8];
-        lane_b[l*6 +: 6] <= shifted[4][l][14:9];
-        lane_pair[l*8 +: 8] <= shifted[4][l][22:15];
-        lane_slot[l*2 +: 2] <= slot;
-        lane_buffer[l] <= queue_buffer[0];
-        lane_gen[l] <= queue_gen[0];
-        for (int j = 1; j < WORDS; j++) begin
-          if (slot == 2'(j)) begin
-            lane_buffer[l] <= queue_buffer[j];
-            lane_gen[l] <= queue_gen[j];
-          end
+  // entry and word fields change only in rounds
+  logic deal_clk;
+
+  weevil_clock_gate u_deal_gate (
+    .clk         (clk),
+    .enable      (phase),
+    .test_enable (scan_en),
+    .gated_clk   (deal_clk)
+  );
+
+  always_ff @(posedge deal_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [5:0] position;
+      logic [1:0] slot;
+      position = 6'(offset) + 6'(l);
+      slot = 2'(position >> 4);
+      lane_a_valid[l] <= shifted[4][l][1];
+      lane_a[l*6 +: 6] <= shifted[4][l][7:2];
+      lane_b_valid[l] <= shifted[4][l][8];
+      lane_b[l*6 +: 6] <= shifted[4][l][14:9];
+      lane_pair[l*8 +: 8] <= shifted[4][l][22:15];
+      lane_slot[l*2 +: 2] <= slot;
+      lane_buffer[l] <= window_buffer[0];
+      lane_gen[l] <= window_gen[0];
+      for (int j = 1; j < WORDS; j++) begin
+        if (slot == 2'(j)) begin
+          lane_buffer[l] <= window_buffer[j];
+          lane_gen[l] <= window_gen[j];
         end
       end
-      for (int j = 0; j < WORDS; j++) begin
-        slot_shared_row[j*64 +: 64] <= queue_shared_row[j];
-        slot_weight[j*7 +: 7] <= queue_weight[j];
-        slot_shared_valid[j] <= queue_shared_valid[j];
-        slot_shared[j*6 +: 6] <= queue_shared[j];
-      end
+    end
+    for (int j = 0; j < WORDS; j++) begin
+      slot_shared_row[j*64 +: 64] <= queue_shared_row[window_slot[j]];
+      slot_weight[j*7 +: 7] <= queue_weight[window_slot[j]];
+      slot_shared_valid[j] <= queue_shared_valid[window_slot[j]];
+      slot_shared[j*6 +: 6] <= queue_shared[window_slot[j]];
     end
   end
 
@@ -691,44 +807,21 @@ module weevil_pattern_reader #(
         for (int j = 0; j < WORDS; j++) begin
           logic [5:0] position;
           position = 6'(j * 16) - 6'(offset);
-          if (queue_first[j] && queue_buffer[j] == 1'(b) && (j > 0 || offset == 4'd0) && position < dealt)
-            start_gen[b] <= queue_gen[j];
+          if (window_first[j] && window_buffer[j] == 1'(b) && (j > 0 || offset == 4'd0) && position < dealt)
+            start_gen[b] <= window_gen[j];
         end
       end
     end
   end
 
-  // queue moves by the words dealt and takes the checked word behind them
-  always_ff @(posedge word_clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      logic [INDEX_BITS-1:0] source;
-      source = (i + 32'(pops) < DEPTH) ? INDEX_BITS'(i + 32'(pops)) : INDEX_BITS'(DEPTH - 1);
-      if (push && 32'(count) - 32'(pops) == i) begin
-        for (int e = 0; e < 16; e++)
-          queue_entry[i][e] <= checked_entry[e];
-        queue_shared_row[i] <= push_shared_row;
-        queue_weight[i] <= checked_weight;
-        queue_shared_valid[i] <= checked_shared_valid;
-        queue_shared[i] <= checked_shared;
-        queue_buffer[i] <= checked_buffer;
-        queue_gen[i] <= checked_gen;
-        queue_first[i] <= checked_first;
-        queue_last[i] <= checked_last;
-        queue_skipped[i] <= checked_skipped;
-      end else if (pops != 2'd0) begin
-        for (int e = 0; e < 16; e++)
-          queue_entry[i][e] <= queue_entry[source][e];
-        queue_shared_row[i] <= queue_shared_row[source];
-        queue_weight[i] <= queue_weight[source];
-        queue_shared_valid[i] <= queue_shared_valid[source];
-        queue_shared[i] <= queue_shared[source];
-        queue_buffer[i] <= queue_buffer[source];
-        queue_gen[i] <= queue_gen[source];
-        queue_first[i] <= queue_first[source];
-        queue_last[i] <= queue_last[source];
-        queue_skipped[i] <= queue_skipped[source];
-      end
-    end
+  // the window moves on by the words dealt
+  always_ff @(posedge clk) begin
+    if (rst)
+      head <= '0;
+    else if (32'(head) + 32'(pops) >= DEPTH)
+      head <= INDEX_BITS'(32'(head) + 32'(pops) - DEPTH);
+    else
+      head <= INDEX_BITS'(32'(head) + 32'(pops));
   end
 
   always_ff @(posedge clk) begin

@@ -45,7 +45,7 @@ module weevil_reencode #(
 );
 
   localparam int WORDS = (LANES > 16) ? 3 : 2;
-  localparam int GROUPS = (LANES + 3) / 4;
+  localparam int GROUPS = (LANES + 7) / 8;
 
   // rows, the base vector and the parity weights are zero from m up, so m needs no mask
   logic unused_m;
@@ -120,9 +120,24 @@ module weevil_reencode #(
   logic [6:0]   parity_weight [2][64];
   logic [223:0] parity_root [2];
 
-  always_ff @(posedge clk) begin
-    if (weight_write_q)
-      parity_weight[weight_buffer_q][weight_index_q] <= weight_parity_q;
+  for (genvar b = 0; b < 2; b++) begin : g_parity
+    for (genvar t = 0; t < 64; t++) begin : g_weight
+      logic       parity_clk;
+      logic [6:0] parity_q;
+
+      weevil_clock_gate u_parity_gate (
+        .clk         (clk),
+        .enable      (weight_write_q && weight_buffer_q == 1'(b) && weight_index_q == 6'(t)),
+        .test_enable (scan_en),
+        .gated_clk   (parity_clk)
+      );
+
+      always_ff @(posedge parity_clk) begin
+        parity_q <= weight_parity_q;
+      end
+
+      assign parity_weight[b][t] = parity_q;
+    end
   end
 
   logic [1:0] slot_free;
@@ -213,22 +228,17 @@ module weevil_reencode #(
     .skip_count            (skip_count)
   );
 
-  // word fields trail the entries by one round, because a lane uses them one round later
-  logic [WORDS*64-1:0] middle_shared_row;
-  logic [WORDS*7-1:0]  middle_weight;
-  logic [WORDS-1:0]    middle_shared_valid;
-  logic [WORDS*6-1:0]  middle_shared;
+  // word fields to the group registers once a round
+  logic slot_clk;
 
-  always_ff @(posedge weight_clk) begin
-    if (phase) begin
-      middle_shared_row <= deal_shared_row;
-      middle_weight <= deal_weight;
-      middle_shared_valid <= deal_shared_valid;
-      middle_shared <= deal_shared;
-    end
-  end
+  weevil_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (phase && weight_enable),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
 
-  // group registers, one set for every four lanes
+  // group registers, one set for every eight lanes
   logic                group_row_write [GROUPS];
   logic                group_row_buffer [GROUPS];
   logic [5:0]          group_row_index [GROUPS];
@@ -265,43 +275,15 @@ module weevil_reencode #(
     for (int g = 0; g < GROUPS; g++) begin
       group_parity[g][0] <= parity_root[0];
       group_parity[g][1] <= parity_root[1];
-      if (phase) begin
-        group_shared_row[g] <= middle_shared_row;
-        group_weight[g] <= middle_weight;
-        group_shared_valid[g] <= middle_shared_valid;
-        group_shared[g] <= middle_shared;
-      end
     end
   end
 
-  // entry registers, one per lane, next to the lane
-  logic [LANES-1:0]   leaf_eval;
-  logic [LANES-1:0]   leaf_buffer;
-  logic [LANES-1:0]   leaf_gen;
-  logic [LANES-1:0]   leaf_a_valid;
-  logic [LANES*6-1:0] leaf_a;
-  logic [LANES-1:0]   leaf_b_valid;
-  logic [LANES*6-1:0] leaf_b;
-  logic [LANES*8-1:0] leaf_pair;
-  logic [LANES*2-1:0] leaf_slot;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      leaf_eval <= '0;
-    else if (phase)
-      leaf_eval <= deal_eval;
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase) begin
-      leaf_buffer <= deal_buffer;
-      leaf_gen <= deal_gen;
-      leaf_a_valid <= deal_a_valid;
-      leaf_a <= deal_a;
-      leaf_b_valid <= deal_b_valid;
-      leaf_b <= deal_b;
-      leaf_pair <= deal_pair;
-      leaf_slot <= deal_slot;
+  always_ff @(posedge slot_clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_shared_row[g] <= deal_shared_row;
+      group_weight[g] <= deal_weight;
+      group_shared_valid[g] <= deal_shared_valid;
+      group_shared[g] <= deal_shared;
     end
   end
 
@@ -318,28 +300,28 @@ module weevil_reencode #(
       .clk               (clk),
       .rst               (rst),
       .scan_en           (scan_en),
-      .row_write         (group_row_write[l/4]),
-      .row_buffer        (group_row_buffer[l/4]),
-      .row_index         (group_row_index[l/4]),
-      .row_data          (group_row_data[l/4]),
-      .entry_eval        (leaf_eval[l]),
-      .entry_buffer      (leaf_buffer[l]),
-      .entry_gen         (leaf_gen[l]),
-      .entry_a_valid     (leaf_a_valid[l]),
-      .entry_a           (leaf_a[l*6 +: 6]),
-      .entry_b_valid     (leaf_b_valid[l]),
-      .entry_b           (leaf_b[l*6 +: 6]),
-      .entry_pair        (leaf_pair[l*8 +: 8]),
-      .entry_slot        (leaf_slot[l*2 +: 2]),
-      .slot_shared_row   (group_shared_row[l/4]),
-      .slot_weight       (group_weight[l/4]),
-      .slot_shared_valid (group_shared_valid[l/4]),
-      .slot_shared       (group_shared[l/4]),
-      .parity_weight0    (group_parity[l/4][0]),
-      .parity_weight1    (group_parity[l/4][1]),
-      .best_valid        (group_best_valid[l/4]),
-      .best_gen          (group_best_gen[l/4]),
-      .best_metric       (group_best_metric[l/4]),
+      .row_write         (group_row_write[l/8]),
+      .row_buffer        (group_row_buffer[l/8]),
+      .row_index         (group_row_index[l/8]),
+      .row_data          (group_row_data[l/8]),
+      .entry_eval        (deal_eval[l]),
+      .entry_buffer      (deal_buffer[l]),
+      .entry_gen         (deal_gen[l]),
+      .entry_a_valid     (deal_a_valid[l]),
+      .entry_a           (deal_a[l*6 +: 6]),
+      .entry_b_valid     (deal_b_valid[l]),
+      .entry_b           (deal_b[l*6 +: 6]),
+      .entry_pair        (deal_pair[l*8 +: 8]),
+      .entry_slot        (deal_slot[l*2 +: 2]),
+      .slot_shared_row   (group_shared_row[l/8]),
+      .slot_weight       (group_weight[l/8]),
+      .slot_shared_valid (group_shared_valid[l/8]),
+      .slot_shared       (group_shared[l/8]),
+      .parity_weight0    (group_parity[l/8][0]),
+      .parity_weight1    (group_parity[l/8][1]),
+      .best_valid        (group_best_valid[l/8]),
+      .best_gen          (group_best_gen[l/8]),
+      .best_metric       (group_best_metric[l/8]),
       .result_live       (result_live[l]),
       .result_buffer     (result_buffer[l]),
       .result_metric     (result_metric[l*14 +: 14]),
@@ -348,7 +330,7 @@ module weevil_reencode #(
   end
 
   // round tokens meet the lane results of their round
-  localparam int TOKEN_DELAY = 11;
+  localparam int TOKEN_DELAY = 9;
 
   logic [1:0] token_end [TOKEN_DELAY];
   logic [1:0] token_skipped [TOKEN_DELAY];
