@@ -430,7 +430,7 @@ Requests that meet
 Resets
 ------
 
-``core_rst_n`` is asserted asynchronously and released at any time. While it is asserted, ``llr_ready`` and ``dec_valid`` are low from the moment of assertion, every frame in the core domain and the held decision are discarded, ``CODE_CFG``, ``SKIPS`` and the busy state are cleared, and AHB accesses to the core domain get ERROR. The fabric domain is unchanged by it. ``llr_ready`` can rise from the fourth core cycle after release, and AHB accesses to the core domain are taken from the third fabric cycle after release. Before that they get ERROR. A memory write that is crossing when ``core_rst_n`` is asserted is either made in full or not made, and gets ERROR.
+``core_rst_n`` is asserted asynchronously and released at any time. While it is asserted, ``llr_ready`` and ``dec_valid`` are low from the moment of assertion, every frame in the core domain and the held decision are discarded, ``CODE_CFG``, ``SKIPS`` and the busy state are cleared, and AHB accesses to the core domain get ERROR. The fabric domain is unchanged by it. ``llr_ready`` can rise from the fourth rising edge of ``core_clk`` after release. AHB transfers to the core domain whose address phase is at the third rising edge of ``fabric_clk`` after release or later are taken, and earlier ones get ERROR. Writes of a part other than the last only reach the staging register in the fabric domain, so they complete with OKAY during a core reset. A memory write that is crossing when ``core_rst_n`` is asserted is either made in full or not made. It gets ERROR, except that a write whose acknowledge has already reached the fabric domain completes with OKAY.
 
 ``fabric_rst_n`` follows AHB's HRESETn: it is asserted and released in step with ``fabric_clk``. While it is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY, ``irq`` is low, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared. The core domain goes on decoding and sending decisions. An AHB transfer that was waiting for the crossing is abandoned, and the memory word that it was writing is either written in full or not written. A transfer in the first fabric cycle after release is taken, with wait states while an abandoned crossing finishes.
 

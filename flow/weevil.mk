@@ -3,7 +3,7 @@ include tools/tools.mk
 endif
 
 WEEVIL_BUILD ?= $(or $(BUILD),build)/weevil
-WEEVIL_LANES ?= 16
+WEEVIL_LANES ?= $(shell sed -n 's/.*parameter int LANES = \([0-9]*\).*/\1/p' rtl/weevil.sv)
 WEEVIL_RTL ?= $(sort $(wildcard rtl/*.sv))
 WEEVIL_SDC ?= sdc/func.sdc
 WEEVIL_FLOW := flow/weevil

@@ -1,5 +1,5 @@
 module weevil #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic        core_clk,
   input  logic        fabric_clk,

@@ -462,9 +462,9 @@ module weevil_engine (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !((issue_kind != READ_NONE) & fetch_read));
-  assert property (@(posedge clk) disable iff (rst) !(walk_read & refill_read));
-  assert property (@(posedge clk) disable iff (rst) (load_bank & flip) == 16'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !((issue_kind != READ_NONE) & fetch_read));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(walk_read & refill_read));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (load_bank & flip) == 16'd0);
 
   // classification, applied one cycle after the search
   logic       class_valid;
