@@ -27,3 +27,13 @@ bench:
 
 early: $(BUILD)/weevil/place/weevil.def
 	signoff run signoff/weevil.toml --early $(BUILD)/weevil/place/weevil.def --out $(BUILD)/signoff/early
+
+# the placed design against the sizing target and its listed misses
+check-place: $(BUILD)/weevil/place/weevil.odb
+	python3 scripts/placed_cells.py $(BUILD)/weevil/place/weevil.def | tee $(BUILD)/weevil/place/placed_cells.txt
+	python3 scripts/check_slack.py $(BUILD)/weevil/place/slack.txt --stage placed
+
+ci: check-cases
+	signoff run signoff/weevil.toml --only lock,design,bench --out $(BUILD)/signoff/ci
+	$(MAKE) place check-place
+	signoff run signoff/weevil.toml --early $(BUILD)/weevil/place/weevil.def --out $(BUILD)/signoff/early

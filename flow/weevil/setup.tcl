@@ -23,8 +23,8 @@ set macro_masters {fakeram_256x64 fakeram7_64x256 fakeregfile_64x64 fakeregfile_
 set threads 8
 
 # die and core, in um
-set die_width 300.24
-set die_height 209.52
+set die_width 280.8
+set die_height 201.42
 set core_margin 2.16
 
 # bands from west to east, the lane band taking the rest
