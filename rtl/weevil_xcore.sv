@@ -239,9 +239,15 @@ module weevil_xcore (
       cfg_n128 <= 8'd0;
       cfg_k <= 56'd0;
     end else if (cfg_write) begin
-      cfg_enable[index] <= new_enable;
-      cfg_n128[index] <= new_n128;
-      cfg_k[7*index +: 7] <= new_k;
+      // decoded per code because a variable part-select write elaborates to a select at a
+      // negative offset, which the simulator misreads in the elaborated netlist
+      for (int c = 0; c < 8; c++) begin
+        if (index == 3'(c)) begin
+          cfg_enable[c] <= new_enable;
+          cfg_n128[c] <= new_n128;
+          cfg_k[7*c +: 7] <= new_k;
+        end
+      end
     end
   end
 
