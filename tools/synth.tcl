@@ -42,7 +42,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-synthesize
+synthesize -stages $out/stages
 report_results
 report_estimate > $out/estimate.txt
 write_netlist $out/$design.v

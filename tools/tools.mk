@@ -11,3 +11,7 @@ layout_run = $(LAYOUT) -log $(2) $(1)
 
 # pictures and other open-tool steps that need OpenROAD itself
 OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
+
+# equivalence of a stage's netlist with the sources
+EQUIV = tclsh tools/equiv.tcl
+EQUIV_SCRIPT = tools/equiv.tcl
