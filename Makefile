@@ -27,6 +27,7 @@ bench:
 
 early: $(BUILD)/weevil/place/weevil.def
 	signoff run signoff/weevil.toml --early $(BUILD)/weevil/place/weevil.def --out $(BUILD)/signoff/early
+	$(MAKE) equiv-synth equiv-place
 
 # the placed design against the sizing target and its listed misses
 check-place: $(BUILD)/weevil/place/weevil.odb
@@ -37,3 +38,4 @@ ci: check-cases
 	signoff run signoff/weevil.toml --only lock,design,bench --out $(BUILD)/signoff/ci
 	$(MAKE) place check-place
 	signoff run signoff/weevil.toml --early $(BUILD)/weevil/place/weevil.def --out $(BUILD)/signoff/early
+	$(MAKE) equiv-synth equiv-place

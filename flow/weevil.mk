@@ -53,3 +53,18 @@ $(WEEVIL_BUILD)/place/weevil.odb: $(WEEVIL_BUILD)/floorplan/weevil.odb $(COMMON_
 	@tail -1 $(@D)/check_floorplan.txt
 
 $(WEEVIL_BUILD)/%/weevil.def: $(WEEVIL_BUILD)/%/weevil.odb ;
+
+# equivalence with the sources, of the synthesized and the placed netlist
+.PHONY: equiv-synth equiv-place
+
+equiv-synth: $(WEEVIL_BUILD)/equiv/synth/pass.txt
+equiv-place: $(WEEVIL_BUILD)/equiv/place/pass.txt
+
+EQUIV_INPUTS = EQUIV_SOURCES="$(WEEVIL_RTL)" EQUIV_PARAMETERS="LANES=$(WEEVIL_LANES)"
+
+$(WEEVIL_BUILD)/equiv/%/pass.txt: $(WEEVIL_BUILD)/%/weevil.v $(WEEVIL_RTL) $(FLOW_SETUP) $(EQUIV_SCRIPT)
+	@mkdir -p $(@D)
+	$(EQUIV_INPUTS) $(call measure,equiv $*,$(@D)) $(EQUIV) $* > $(@D)/equiv.log 2>&1 || (tail -5 $(@D)/equiv.log; false)
+	@cat $@ $(@D)/time.txt
+
+$(WEEVIL_BUILD)/place/weevil.v: $(WEEVIL_BUILD)/place/weevil.odb ;

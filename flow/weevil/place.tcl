@@ -39,5 +39,10 @@ report_worst_slack -max > $reports/slack.txt
 report_tns >> $reports/slack.txt
 report_checks -path_delay max > $reports/paths.txt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end >> $reports/paths.txt
+file delete $reports/clocks.txt
+foreach group {core_clk fabric_clk} {
+  report_checks -path_delay max -path_group $group -format end -group_path_count 3 >> $reports/clocks.txt
+}
 
 save_stage place
+write_verilog $::env(FLOW_BUILD)/place/$design.v
