@@ -15,3 +15,6 @@ OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
 # equivalence of a stage's netlist with the sources
 EQUIV = tclsh tools/equiv.tcl
 EQUIV_SCRIPT = tools/equiv.tcl
+
+# the bench in the four-state simulator
+SIMULATOR_BENCH = bash tools/simulator_bench.sh
