@@ -1,0 +1,125 @@
+Runs
+====
+
+One row per run of the flow that decided something. Figures are at the SS corner, placed with ideal clocks (no tree yet), so hold, overflow and DRC are not measured before routing. Placed cells exclude taps, fill and decap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - LANES
+     - stage reached
+     - synthesized cells
+     - placed cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - utilization
+     - record
+   * - 01
+     - 290a312 (units of that day)
+     - 16
+     - placement (chains stopped at 1,000 flops)
+     - 115,034
+     - about 129,000
+     - -193
+     - -6,300
+     - not measured
+     - not routed
+     - not routed
+     - 65.3%
+     - 01_first_placement.rst
+   * - 02
+     - a972b39, 7212423
+     - 16 and 8
+     - unit synthesis
+     - engine 22,128, re-encode 51,739 at 16 lanes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 02_unit_sizes.rst
+   * - 03a
+     - 7212423
+     - 6
+     - placement
+     - 66,614
+     - 74,016
+     - +27.6
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - 36.7%
+     - 03_lanes.rst
+   * - 03b
+     - 7212423
+     - 7
+     - placement
+     - 68,892
+     - 76,706
+     - +20.4
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - 38.2%
+     - 03_lanes.rst
+   * - 03c
+     - 7212423
+     - 8
+     - placement
+     - 71,049
+     - 79,977
+     - -18.7
+     - -152
+     - not measured
+     - not routed
+     - not routed
+     - 39.8%
+     - 03_lanes.rst
+   * - 03d
+     - 7212423
+     - 9
+     - placement
+     - 76,018
+     - 85,121
+     - -20.8
+     - -72
+     - not measured
+     - not routed
+     - not routed
+     - 43.0%
+     - 03_lanes.rst
+   * - 04
+     - 7212423
+     - 8
+     - placement, second outline
+     - 71,049
+     - 80,337
+     - +40.0
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - 48.2%
+     - 04_outline.rst
+   * - 05
+     - e0c1679
+     - 8
+     - placement, early sign-off, equivalence
+     - 71,049
+     - 80,337
+     - +40.0 (fabric_clk +716)
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - 48.2%
+     - 05_trial_netlist.rst
