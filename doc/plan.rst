@@ -118,6 +118,35 @@ Sizes
 
 Placement adds scan, hold buffers (most of them at the macro input pins, which need 50 ps of hold at every corner), the clock tree and repair buffers. ``LANES`` is set after the first synthesis and placement so that the placed count comes nearest 82,000. The counts of each run and the chosen ``LANES`` are in the run records.
 
+The first synthesis came out well above the plan in the engine and in the pattern reader, while a lane came out below it. Both units were restructured before the lanes were sized, and the measured counts at ``LANES`` = 8 are below.
+
+.. list-table:: Synthesized cells at ``LANES`` = 8, flat synthesis at SS
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+   * - re-encode lanes, 8 x about 1,900
+     - 15,176
+     - 3,744
+   * - pattern reader, broadcast registers and selector
+     - 18,130
+     - 6,761
+   * - elimination engine and transpose
+     - 26,343
+     - 8,249
+   * - front (rank unit, frame data, ingress, egress)
+     - 9,166
+     - 3,505
+   * - host (AHB slave, registers, crossing, resets)
+     - 2,234
+     - 781
+   * - total
+     - 71,049
+     - 23,040
+
+Placement at 6, 7, 8 and 9 lanes gave 74,016, 76,706, 79,977 and 85,121 placed standard cells (taps aside), so ``LANES`` is 8. The part of the design that does not scale with the lanes is about 56,000 cells, so the range of 6 to 18 lanes could not reach the plan's 16 lanes at the required size.
+
 Floorplan
 ---------
 
@@ -137,7 +166,29 @@ Data flows west to east in vertical bands.
    * - east strip, 20 um
      - selector, decision egress and lane logic at the average density, no macro
 
-Each band is sized from its own macros and cells, because the average utilization hides a band that overflows. Macros keep R0 or MY, so their pin edges stay vertical on M4. Every north and south pin stays at least 20 um from the east edge, so that the B0 outline keeps them in place. The floorplan script finds every object by query and computes all coordinates from the die size and ``LANES``.
+Each band is sized from its own macros and cells, because the average utilization hides a band that overflows.
+
+.. list-table:: Outline at ``LANES`` = 8
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 280.80 x 201.42 um (1.39:1)
+   * - core
+     - 276.48 x 197.10 um, 2.16 um inside the die
+   * - west band
+     - 30.0 um
+   * - engine band
+     - 56.0 um, two bank channels of 7.02 um
+   * - lane band
+     - 170.5 um, dispatch channel of 24.3 um
+   * - east strip
+     - 20.0 um
+   * - macro halo
+     - 1.08 um, and a 6 um channel at each pin edge kept at 40% density during global placement for hold buffers
+
+The core height is set by the pattern table: four 46.8 um macros stand in each column, 195.8 um with their halos. The width then follows from the utilization. The placed standard-cell area at 8 lanes is 14,271 um2 and the free placement area is 29,638 um2, which gives 48.2% before the clock tree and hold repair. Those are expected to add several points, and the A0 outline is fixed at RTL freeze from the placed area at that time, at 52%. Macros keep R0 or MY, so their pin edges stay vertical on M4. Every north and south pin stays at least 20 um from the east edge, so that the B0 outline keeps them in place. The floorplan script finds every object by query and computes all coordinates from the die size and ``LANES``.
 
 Utilization is the standard-cell area (logic, buffers, clock tree and taps, without fill or decap) over the free placement area, which is the core area less each macro's footprint grown by its halo.
 
@@ -149,7 +200,7 @@ Signals use M1 to M7. M1 and M2 carry the standard-cell rails, M5 and M6 the str
 Clock tree and test
 -------------------
 
-core_clk is one tree over about 20,000 flops and 78 macro clock pins (each register file has a read and a write clock), with clock gates at each unit, lane and bank. The macros hang on the register tree, and their arrival is checked against the flops at SS and FF. fabric_clk is a small separate tree. Every flop is scanned except the synchronizer stages and the reset synchronizers. 32 chains of at most 1,000 flops are stitched by location after the first global placement, and no chain mixes the two clocks. Clock gates take ``scan_en`` on their test enable.
+core_clk is one tree over about 20,000 flops and 78 macro clock pins (each register file has a read and a write clock), with clock gates at each unit, lane and bank. The macros hang on the register tree, and their arrival is checked against the flops at SS and FF. fabric_clk is a small separate tree. The block is implemented flat, as one level, so its timing needs no flat analysis across a hierarchy. Every flop is scanned except the synchronizer stages and the reset synchronizers. 32 chains of at most 1,000 flops are stitched by location after the first global placement, and no chain mixes the two clocks. Clock gates take ``scan_en`` on their test enable.
 
 Timing budget
 -------------
