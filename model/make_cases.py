@@ -543,6 +543,46 @@ def malformed():
     return case
 
 
+def with_junk(rng, code):
+    # rows k and above of a generator word are ignored, so fill them
+    if code.k < 64:
+        code.columns = [column | random_bits(rng, 64 - code.k) << code.k for column in code.columns]
+        code.name += " with junk rows"
+    return code
+
+
+def deficient_rows(rng, n, k):
+    rows = random_rows(rng, n, k)
+    rows[k - 1] = rows[0] ^ rows[k // 2]
+    return rows
+
+
+def mixed():
+    rng = np.random.RandomState(801)
+    codes = [with_junk(rng, Code(64, 31, polar_rows(64, 31), name="polar (64, 31)")),
+             Code(128, 64, pac_rows(128, 64), name="PAC (128, 64)"),
+             with_junk(rng, Code(64, 13, random_rows(rng, 64, 13), name="random (64, 13)")),
+             with_junk(rng, Code(64, 21, deficient_rows(rng, 64, 21), name="rank deficient (64, 21)")),
+             Code(128, 64, polar_rows(128, 64), name="polar (128, 64)"),
+             with_junk(rng, Code(64, 12, pac_rows(64, 12), name="PAC (64, 12)")),
+             with_junk(rng, Code(64, 27, pac_rows(64, 27), name="PAC (64, 27)")),
+             with_junk(rng, Code(64, 45, deficient_rows(rng, 64, 45), name="rank deficient (64, 45)"))]
+    case = Case("mixed", codes, osd_list([31, 64, 13, 12, 27], 32, pair_words=12))
+
+    # every run of up to four decoded and rank-deficient frames occurs, back to back
+    deficient = [int(bit) for bit in "0000100110101111" * 2]
+    decodable = [2, 6, 0, 5, 1, 4]
+    used = 0
+    for number, bit in enumerate(deficient):
+        if bit:
+            code_number = 3 if number % 3 else 7
+        else:
+            code_number = decodable[used % len(decodable)]
+            used += 1
+        case.add_noisy(rng, code_number, 0.4 if number % 4 == 0 else 0.85, 40)
+    return case
+
+
 CASES = {
     "workload": workload,
     "random1": random1,
@@ -553,6 +593,7 @@ CASES = {
     "order0": lambda: order0_case("order0", True),
     "order0_plain": lambda: order0_case("order0_plain", False),
     "malformed": malformed,
+    "mixed": mixed,
 }
 
 

@@ -181,6 +181,7 @@ module weevil_tb;
   longint      core_cycle = 0;
   longint      last_beat_cycle = 0;
   longint      boundary_beats = 0;
+  int          frames_in_flight = 0;
   int          gap_percent = 0;
 
   // inputs change 50 ps after the clock edge, so that no simulator can order them against the
@@ -195,6 +196,8 @@ module weevil_tb;
     beat = {llr_last, llr_data};
     if (llr_valid === 1'b1 && llr_ready === 1'b1) begin
       void'(beat_queue.pop_front());
+      if (beats_taken == boundary_beats)
+        frames_in_flight++;
       beats_taken++;
       last_beat_cycle = core_cycle;
       if (frame_ends.size() > 0 && frame_ends[0] == beats_taken) begin
@@ -234,6 +237,7 @@ module weevil_tb;
   // decision checker
   logic [91:0] expect_queue[$];
   int          expect_skips[$];
+  int          expect_code[$];
   string       expect_name[$];
   longint      decision_cycle[$];
   int          decisions = 0;
@@ -269,8 +273,10 @@ module weevil_tb;
           skips_expected += expect_skips[0];
           void'(expect_queue.pop_front());
           void'(expect_skips.pop_front());
+          void'(expect_code.pop_front());
           void'(expect_name.pop_front());
         end
+        frames_in_flight--;
       end
       held = dec_valid === 1'b1 && dec_ready !== 1'b1;
       held_beat = beat;
@@ -849,8 +855,9 @@ module weevil_tb;
       fail($sformatf("case %s: skip total %0d in count.hex, %0d from the list", case_name, case_count[3], total));
   endtask
 
+  // from code 7 down, so that a write that reaches another code's words shows in its decisions
   task automatic program_generators();
-    for (int c = 0; c < 8; c++)
+    for (int c = 7; c >= 0; c--)
       if (case_cfg[c][0] && cfg_valid(case_cfg[c])) begin
         logic [63:0] words[$];
         for (int j = 0; j < code_length(case_cfg[c]); j++)
@@ -936,6 +943,7 @@ module weevil_tb;
     frame_ends.push_back(beats_pushed);
     expect_queue.push_back(expected);
     expect_skips.push_back(decision_skips(expected, int'(beats[0][10:8])));
+    expect_code.push_back(int'(beats[0][10:8]));
     expect_name.push_back(name);
   endtask
 
@@ -958,6 +966,24 @@ module weevil_tb;
       last = case_frames - 1;
     for (int f = first; f <= last; f++)
       send_frame(f);
+  endtask
+
+  // a case frame in two parts, so that the stream stops inside it
+  task automatic send_frame_head(input int frame, input int count);
+    for (int i = 0; i < count; i++)
+      beat_queue.push_back(case_beat[frame_first[frame] + i]);
+    beats_pushed += count;
+    expect_queue.push_back(case_expect[frame]);
+    expect_skips.push_back(decision_skips(case_expect[frame], frame_code(frame)));
+    expect_code.push_back(frame_code(frame));
+    expect_name.push_back($sformatf("case %s frame %0d", case_name, frame));
+  endtask
+
+  task automatic send_frame_tail(input int frame, input int count);
+    for (int i = count; i < frame_length[frame]; i++)
+      beat_queue.push_back(case_beat[frame_first[frame] + i]);
+    beats_pushed += frame_length[frame] - count;
+    frame_ends.push_back(beats_pushed);
   endtask
 
   function automatic logic [91:0] undecoded(input logic [3:0] status, input logic [7:0] tag);
@@ -986,7 +1012,9 @@ module weevil_tb;
     boundary_beats = beats_taken;
     expect_queue = {};
     expect_skips = {};
+    expect_code = {};
     expect_name = {};
+    frames_in_flight = 0;
   endtask
 
   task automatic wait_decisions(input string what, input int limit = 400000);
@@ -1025,6 +1053,32 @@ module weevil_tb;
       fail($sformatf("%s: SKIPS reads %0d, expected %0d", what, skips, skips_expected));
     else
       $display("check %s: SKIPS %0d", what, skips);
+  endtask
+
+  // busy bits of the frames whose header was taken and whose decision has not left, where a
+  // frame of a disabled code counts only in bit 8
+  function automatic logic [31:0] busy_expected();
+    logic [31:0] status;
+    status = '0;
+    for (int i = 0; i < frames_in_flight && i < expect_code.size(); i++) begin
+      status[8] = 1'b1;
+      if (!expect_queue[i][89])
+        status[expect_code[i]] = 1'b1;
+    end
+    return status;
+  endfunction
+
+  // the stream and the decisions must stand still over the read
+  task automatic check_status(input string what);
+    logic [31:0] status;
+    logic [31:0] expected;
+    repeat (10) @(posedge core_clk);
+    expected = busy_expected();
+    reg_read(STATUS_ADDRESS, status);
+    if (busy_expected() !== expected)
+      fail($sformatf("%s: frames moved during the STATUS read", what));
+    else if (status !== expected)
+      fail($sformatf("%s: STATUS reads 0x%h, expected 0x%h", what, status, expected));
   endtask
 
   // waits for the events of the decisions so far to reach IRQ_STATUS
@@ -1772,23 +1826,110 @@ module weevil_tb;
     check_skips("after dec_ready held low");
     if (errors == errors_before)
       $display("check dec_ready held low: %0d decisions, in order, held stable", sent);
+
+    // every code, odd dimensions, junk rows and rank-deficient frames among decoded ones
+    disable_codes();
+    load_case("mixed");
+    if (case_frames == 0)
+      return;
+    program_case();
+    gap_percent = 0;
+    run_busy_bits();
+
+    // the whole case behind a held decision, released once the stream stops
+    errors_before = errors;
+    ready_mode = READY_LOW;
+    last_beat_cycle = core_cycle;
+    send_case();
+    while (beat_queue.size() > 0 && core_cycle - last_beat_cycle < 4000)
+      @(posedge core_clk);
+    check_status("mixed case behind a held decision");
+    sent = frames_in_flight;
+    ready_mode = READY_HIGH;
+    wait_decisions("mixed case behind a held decision");
+    check_skips("mixed case behind a held decision");
+    if (errors == errors_before)
+      $display("check mixed case behind a held decision: %0d frames taken before the release", sent);
+  endtask
+
+  // STATUS busy bits of each code with a frame stopped after its header, then with its decision
+  // held and the header of a frame of the next code taken
+  task automatic run_busy_bits();
+    int order[8];
+    int errors_before;
+    errors_before = errors;
+    order = '{2, 3, 6, 7, 0, 1, 4, 5};
+    ready_mode = READY_LOW;
+    foreach (order[i]) begin
+      int first;
+      int second;
+      int cycles;
+      string what;
+      first = find_frame(4'b0000, 4'b0000, order[i]);
+      second = find_frame(4'b0000, 4'b0000, order[(i + 1) % 8]);
+      if (first < 0 || second < 0) begin
+        fail($sformatf("case %s lacks frames of codes %0d and %0d", case_name, order[i], order[(i + 1) % 8]));
+        break;
+      end
+      what = $sformatf("code %0d", order[i]);
+      send_frame_head(first, 2);
+      wait_beats_taken(what);
+      check_status({what, " stopped inside a frame"});
+      send_frame_tail(first, 2);
+      wait_beats_taken(what);
+      cycles = 0;
+      while (dec_valid !== 1'b1 && cycles < 20000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      if (dec_valid !== 1'b1)
+        fail($sformatf("%s: no decision after %0d cycles", what, cycles));
+      check_status({what, " decision held"});
+      send_frame_head(second, 1);
+      wait_beats_taken(what);
+      check_status($sformatf("%s decision held, header of code %0d taken", what, order[(i + 1) % 8]));
+      send_frame_tail(second, 1);
+      ready_mode = READY_HIGH;
+      wait_decisions(what);
+      ready_mode = READY_LOW;
+      check_status({what, " after its decisions"});
+    end
+    ready_mode = READY_HIGH;
+    if (errors == errors_before)
+      $display("check STATUS busy bits of codes 0 to 7: inside a frame, with a decision held and behind it");
   endtask
 
   // core reset
 
-  // llr_ready low at the first three core edges after release, and no decision left over
+  // llr_ready may rise at the fourth core edge after release at the earliest, so it is sampled
+  // just after each edge, and no decision is left over
   task automatic check_after_core_release();
     fork
       begin
+        int rise;
+        rise = 0;
         for (int i = 1; i <= 20; i++) begin
           @(posedge core_clk);
+          #(DRIVE_DELAY);
           if (i <= 3 && llr_ready !== 1'b0)
-            fail($sformatf("llr_ready high at core edge %0d after core_rst_n release", i));
+            fail($sformatf("llr_ready high after core edge %0d after core_rst_n release", i));
+          if (rise == 0 && llr_ready === 1'b1)
+            rise = i;
           if (dec_valid !== 1'b0)
-            fail($sformatf("dec_valid high at core edge %0d after core_rst_n release", i));
+            fail($sformatf("dec_valid high after core edge %0d after core_rst_n release", i));
         end
+        if (rise > 0)
+          $display("check core reset release: llr_ready rises at core edge %0d", rise);
       end
     join_none
+  endtask
+
+  // a release on a core_clk edge would race the reset synchronizer, so it is moved off the edge
+  task automatic release_core_reset();
+    if (now_ps() % (core_period_ps() / 2) == 0)
+      #1ps;
+    core_rst_n = 1'b1;
+    check_after_core_release();
   endtask
 
   // asserted at a random point of a core cycle and released after length_ps at the earliest
@@ -1828,8 +1969,7 @@ module weevil_tb;
         ahb_run(ops, replies, 1'b1);
         begin
           #(random_range(50, 2400) * 1ps);
-          core_rst_n = 1'b1;
-          check_after_core_release();
+          release_core_reset();
         end
       join
       if (replies[0].abandoned || !replies[0].error)
@@ -1844,8 +1984,7 @@ module weevil_tb;
                response_name(replies[1]), response_name(replies[2]));
     end else begin
       #(random_range(50, 2400) * 1ps);
-      core_rst_n = 1'b1;
-      check_after_core_release();
+      release_core_reset();
     end
     repeat (4) @(posedge fabric_clk);
   endtask
@@ -2098,7 +2237,7 @@ module weevil_tb;
             #(random_range(20, 2480) * 1ps);
             core_reset_assert();
             #10ns;
-            core_rst_n = 1'b1;
+            release_core_reset();
           end
           1: begin
             #(DRIVE_DELAY);
@@ -2115,7 +2254,7 @@ module weevil_tb;
             fork
               begin
                 #10ns;
-                core_rst_n = 1'b1;
+                release_core_reset();
               end
               begin
                 repeat (4) @(posedge fabric_clk);
@@ -2494,7 +2633,7 @@ module weevil_tb;
     #(DRIVE_DELAY);
     fabric_rst_n = 1'b1;
     #(random_range(0, 2000) * 1ps);
-    core_rst_n = 1'b1;
+    release_core_reset();
     repeat (4) @(posedge fabric_clk);
     fabric_checks = 1'b1;
     for (int c = 0; c < 8; c++)
