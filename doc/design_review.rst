@@ -76,7 +76,7 @@ The plan was checked against the requirements by working concrete cases through 
      - Frame A of code 3 waits behind a decision held by ``dec_ready``. Software disables code 3, loads another generator and enables it again, so frame A is decoded with the new columns and leaves with a clean status.
      - high
      - Frames are counted per code until their decisions leave (``STATUS`` busy bits). Writes of a busy or enabled code's generator words or n and k get ERROR, and software waits for the busy bit to clear before reloading.
-     - bench run reload
+     - bench runs reload, and backpressure (busy bits of every code while decisions are held)
    * - S2
      - Two malformed frames of one header beat each give error events one core cycle apart. A toggle synchronizer flips twice between two fabric samples, both events are lost and ``irq`` stays low.
      - medium
