@@ -54,6 +54,31 @@ $(WEEVIL_BUILD)/place/weevil.odb: $(WEEVIL_BUILD)/floorplan/weevil.odb $(COMMON_
 
 $(WEEVIL_BUILD)/%/weevil.def: $(WEEVIL_BUILD)/%/weevil.odb ;
 
+# clock tree, with timing repair behind it
+.PHONY: cts
+
+CTS_SCRIPTS := $(WEEVIL_FLOW)/clock.tcl
+
+cts: $(WEEVIL_BUILD)/cts/clock_SS.txt $(WEEVIL_BUILD)/cts/clock_FF.txt
+
+$(WEEVIL_BUILD)/cts/weevil.odb: $(WEEVIL_BUILD)/place/weevil.odb $(COMMON_SCRIPTS) $(CTS_SCRIPTS)
+	@mkdir -p $(@D)
+	$(call measure,cts,$(@D)) $(call layout_run,$(WEEVIL_FLOW)/clock.tcl,$(@D)/clock.log) > /dev/null \
+	  || (tail -20 $(@D)/clock.log; false)
+	@cat $(@D)/time.txt $(@D)/slack.txt
+	python3 scripts/placed_cells.py $(@D)/weevil.def | tee $(@D)/placed_cells.txt
+	python3 scripts/check_floorplan.py --def $(@D)/weevil.def --setup $(FLOW_SETUP) > $(@D)/check_floorplan.txt \
+	  || (cat $(@D)/check_floorplan.txt; false)
+	@grep -i utilization $(@D)/check_floorplan.txt; tail -1 $(@D)/check_floorplan.txt
+
+# skew and insertion delay over flops and macro clock pins, in one session a corner.
+# CLOCK_SKEW_LIMIT and MACRO_OFFSET_LIMIT on the command line replace the settings.
+$(WEEVIL_BUILD)/cts/clock_%.txt: $(WEEVIL_BUILD)/cts/weevil.odb scripts/clock_report.tcl $(COMMON_SCRIPTS)
+	CLOCK_CORNER=$* CLOCK_REPORT=$@ $(call layout_run,scripts/clock_report.tcl,$(@D)/clock_$*.log) > /dev/null \
+	  || (cat $@ 2> /dev/null || tail -5 $(@D)/clock_$*.log; rm -f $@; false)
+	@tail -6 $@
+
+
 # equivalence with the sources, of the synthesized and the placed netlist
 .PHONY: equiv-synth equiv-place
 

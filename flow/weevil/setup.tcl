@@ -72,3 +72,12 @@ set unscanned_modules {weevil_reset weevil_sync}
 # limits of the floorplan check
 set utilization_limit 0.60
 set band_utilization_limit 0.70
+
+# clock tree
+set timing_corners {slow SS fast FF}
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40
+set hold_margin 5
+set clock_skew_limit 60
+set macro_offset_limit 50

@@ -1,0 +1,202 @@
+source $::env(FLOW_SETUP)
+set flow_dir [file dirname [info script]]
+source $flow_dir/../lib/common.tcl
+set_thread_count $threads
+
+# libraries at both corners
+define_corners {*}[dict keys $timing_corners]
+read_lef $tech_lef
+foreach vt $vt_list {
+  read_lef $lef_dir/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef
+}
+foreach master $macro_masters {
+  read_lef $lef_dir/$master.lef
+}
+dict for {scene tag} $timing_corners {
+  foreach vt $vt_list {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      foreach file [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] {
+        read_liberty -corner $scene $file
+      }
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty -corner $scene $lib_dir/$master.lib
+  }
+}
+
+read_db $::env(FLOW_BUILD)/place/$design.odb
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# macro clock pins come off their nets while the tree is built, or the builder gives them a tree of their own
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [sta::is_clock [sta::db_to_sta_pin $iterm]]} {
+      lappend macro_clock_pins $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+puts "macro clock pins taken off: [expr {[llength $macro_clock_pins] / 2}]"
+
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $clock_max_skew -no_gate_clones
+
+# each macro gets a clock buffer of its own beside it, fed from the net above the nearest leaf that drives
+# flops. A macro clock pin loads 25 fF, so several on one leaf slowed it by 50 ps and more. A feed one level
+# higher slowed the flops below that net instead (62 ps of skew). Only buffers are followed from the
+# macro's own clock net, so a macro never moves behind a clock gate.
+set register_cells [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    dict set register_cells [$inst getId] 1
+  }
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+
+proc register_leaves {root} {
+  global register_cells
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set driver {}
+    set has_registers 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[dict exists $register_cells [$inst getId]]} {
+        set has_registers 1
+      }
+    }
+    if {$has_registers && $driver ne {}} {
+      lappend leaves $net $driver
+    }
+  }
+  return $leaves
+}
+
+set macro_roots [dict create]
+foreach {iterm root} $macro_clock_pins {
+  dict lappend macro_roots [[$iterm getInst] getName] [list $iterm $root]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set longest 0.0
+dict for {name pins} $macro_roots {
+  lassign [lindex $pins 0] iterm root
+  set root_name [$root getName]
+  if {![info exists leaves($root_name)]} {
+    set leaves($root_name) [register_leaves $root]
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set feed $root
+  set best_distance inf
+  foreach {net driver} $leaves($root_name) {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set feed [input_net $driver]
+    }
+  }
+  set loads {}
+  foreach entry $pins {
+    set iterm [lindex $entry 0]
+    $iterm connect $feed
+    lappend loads [sta::db_to_sta_pin $iterm]
+  }
+  insert_buffer -buffer_cell $clock_buffer -load_pins $loads -buffer_name macro_clock \
+    -net_name macro_clock -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  if {$best_distance ne "inf"} {
+    set longest [expr {max($longest, $best_distance / double($dbu))}]
+  }
+}
+puts [format "macros with their own clock buffer: %d, farthest %.1f um from the nearest register leaf" \
+  [dict size $macro_roots] $longest]
+
+# port budgets now count from the mean register arrival, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup
+
+# setup repair can leave a slow input behind its new buffers
+repair_design
+
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+set reports $::env(FLOW_BUILD)/cts
+file mkdir $reports
+
+proc clock_slack {clock scene delay} {
+  set worst [find_timing_paths -path_group $clock -scenes $scene -path_delay $delay -group_path_count 1]
+  if {![llength $worst]} {
+    return [format "%-11s %-6s %-6s %10s %10s %6s" $clock $scene $delay none none 0]
+  }
+  set total 0.0
+  set failing 0
+  foreach end [find_timing_paths -path_group $clock -scenes $scene -path_delay $delay \
+                 -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [sta::time_sta_ui [$end slack]]}]
+    incr failing
+  }
+  format "%-11s %-6s %-6s %10.2f %10.2f %6d" $clock $scene $delay \
+    [sta::time_sta_ui [[lindex $worst 0] slack]] $total $failing
+}
+
+set channel [open $reports/slack.txt w]
+puts $channel [format "%-11s %-6s %-6s %10s %10s %6s" clock corner check "WNS (ps)" "TNS (ps)" ends]
+foreach clock {core_clk fabric_clk} {
+  foreach scene [dict keys $timing_corners] {
+    foreach delay {max min} {
+      puts $channel [clock_slack $clock $scene $delay]
+    }
+  }
+}
+puts $channel "hold buffers $hold_buffers"
+close $channel
+
+report_design_area > $reports/area.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+report_clock_skew > $reports/skew.txt
+report_clock_skew -hold >> $reports/skew.txt
+report_cts -out_file $reports/tree.txt
+foreach scene [dict keys $timing_corners] {
+  report_checks -path_delay max -scenes $scene -format end -group_path_count 10 > $reports/paths_$scene.txt
+  report_checks -path_delay min -scenes $scene -format end -group_path_count 10 >> $reports/paths_$scene.txt
+}
+
+save_stage cts
