@@ -123,3 +123,16 @@ One row per run of the flow that decided something. Figures are at the SS corner
      - not routed
      - 48.2%
      - 05_trial_netlist.rst
+   * - 06
+     - fc9fe51
+     - 8
+     - clock trees and repair
+     - 71,049
+     - 91,991
+     - +4.7 (fabric_clk +511.5)
+     - 0
+     - +5.4 ps at FF (fabric_clk +7.6)
+     - not routed
+     - not routed
+     - 52.5%
+     - 06_clock_tree.rst
