@@ -71,7 +71,7 @@ proc input_net {inst} {
 }
 
 proc register_leaves {root} {
-  global register_cells
+  global register_cells upstream
   set leaves {}
   set pending [list $root]
   while {[llength $pending]} {
@@ -86,6 +86,7 @@ proc register_leaves {root} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
+            dict set upstream [[$output getNet] getName] $net
           }
         }
       } elseif {[dict exists $register_cells [$inst getId]]} {
@@ -105,6 +106,8 @@ foreach {iterm root} $macro_clock_pins {
 }
 
 set dbu [$block getDbUnitsPerMicron]
+set upstream [dict create]
+set macro_buffers {}
 set longest 0.0
 dict for {name pins} $macro_roots {
   lassign [lindex $pins 0] iterm root
@@ -131,12 +134,74 @@ dict for {name pins} $macro_roots {
   }
   insert_buffer -buffer_cell $clock_buffer -load_pins $loads -buffer_name macro_clock \
     -net_name macro_clock -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  lappend macro_buffers [$iterm getNet]
   if {$best_distance ne "inf"} {
     set longest [expr {max($longest, $best_distance / double($dbu))}]
   }
 }
 puts [format "macros with their own clock buffer: %d, farthest %.1f um from the nearest register leaf" \
   [dict size $macro_roots] $longest]
+
+# macro inputs need 50 ps of hold, so each macro buffer climbs its branch until the macro clock leads the
+# late flop mean by the advance, and steps back where it overshoots. The shift is
+# measured at the slow corner and comes out about two thirds as large at the fast one.
+proc late_arrival {iterm} {
+  get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+}
+
+proc buffer_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal]} {
+          return $input
+        }
+      }
+    }
+  }
+}
+
+set_propagated_clock [all_clocks]
+for {set pass 0} {$pass < $macro_clock_passes} {incr pass} {
+  estimate_parasitics -placement
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[dict exists $register_cells [[$iterm getInst] getId]]} {
+      set total [expr {$total + [late_arrival $iterm]}]
+      incr count
+    }
+  }
+  set target [expr {$total / $count - $macro_clock_advance}]
+
+  set moved 0
+  foreach clock_net $macro_buffers {
+    set late 0.0
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set late [expr {max($late, [late_arrival $iterm])}]
+      }
+    }
+    set input [buffer_input $clock_net]
+    set feed [$input getNet]
+    set key [$clock_net getName]
+    set next {}
+    if {$late > $target + 8 && [dict exists $upstream [$feed getName]]} {
+      set next [dict get $upstream [$feed getName]]
+      lappend below($key) $feed
+    } elseif {$late < $target - 25 && [info exists below($key)] && [llength $below($key)]} {
+      set next [lindex $below($key) end]
+      set below($key) [lrange $below($key) 0 end-1]
+    }
+    if {$next ne {} && $pass < $macro_clock_passes - 1} {
+      $input disconnect
+      $input connect $next
+      incr moved
+    }
+  }
+  puts [format "macro clock pass %d: target %.1f ps, %d buffers moved" $pass $target $moved]
+}
 
 # port budgets now count from the mean register arrival, so the constraints are read again
 set ::clock_tree_built 1

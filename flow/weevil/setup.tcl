@@ -80,4 +80,10 @@ set clock_wire_layer M5
 set clock_max_skew 40
 set hold_margin 5
 set clock_skew_limit 60
-set macro_offset_limit 50
+
+# macros are clocked ahead of the flops to give their inputs hold without buffers.
+# Setup into and out of the macros is held by timing repair, so the offset limit only
+# catches a macro clock that strays far from its target.
+set macro_clock_advance 30
+set macro_clock_passes 4
+set macro_offset_limit 60
