@@ -136,3 +136,16 @@ One row per run of the flow that decided something. Figures are at the SS corner
      - not routed
      - 52.5%
      - 06_clock_tree.rst
+   * - 07
+     - 90da72b
+     - 8
+     - clock trees and repair, macros clocked early
+     - 71,049
+     - 88,006
+     - +2.3 (fabric_clk +645.2)
+     - 0
+     - +6.0 ps at FF (fabric_clk +7.5)
+     - not routed
+     - not routed
+     - 51.3%
+     - 07_macro_clock.rst
