@@ -1372,6 +1372,7 @@ module weevil_tb;
   // malformed
 
   task automatic run_malformed();
+    int errors_before;
     int enabled;
     int disabled;
     int rank;
@@ -1451,6 +1452,27 @@ module weevil_tb;
     irq_enable = 4'b0010;
     reg_write(IRQ_ENABLE_ADDRESS, 32'h0000_0002);
     check_irq(irq_enable, "enabled framing event");
+
+    // fabric reset with events pending clears the interrupt registers and leaves the core's
+    errors_before = errors;
+    fabric_reset_pulse(2);
+    events_seen = '0;
+    irq_enable = '0;
+    if (irq !== 1'b0)
+      fail("irq high after fabric reset");
+    reg_expect(IRQ_STATUS_ADDRESS, 0, "IRQ_STATUS after fabric reset");
+    reg_expect(IRQ_ENABLE_ADDRESS, 0, "IRQ_ENABLE after fabric reset");
+    for (int c = 0; c < 8; c++)
+      reg_expect(cfg_address(c), code_cfg[c], $sformatf("CODE_CFG %0d after fabric reset", c));
+    check_skips("malformed after fabric reset");
+
+    irq_enable = 4'b0011;
+    reg_write(IRQ_ENABLE_ADDRESS, 32'h0000_0003);
+    send_header_only(8'hE1, disabled);
+    wait_decisions("header beat after fabric reset");
+    check_irq(irq_enable, "event after fabric reset");
+    if (errors == errors_before)
+      $display("check fabric reset with events pending: IRQ_STATUS and IRQ_ENABLE cleared, CODE_CFG and SKIPS kept");
     clear_irq(4'hF);
     check_irq(irq_enable, "cleared events");
     check_skips("malformed with extra frames");
@@ -1524,14 +1546,14 @@ module weevil_tb;
     reg_write(SKIPS_ADDRESS, 32'h1234_5678);
     reg_expect(SKIPS_ADDRESS, 0, "SKIPS after a write");
 
-    // read-only registers: the response is not specified, the value must hold
+    // read-only registers
     ahb_single(op_make(1'b1, ID_ADDRESS, 32'h0000_0000), reply);
-    $display("note: a write to ID gets %s", response_name(reply));
+    expect_reply(reply, 1'b0, "write to ID");
     reg_read(ID_ADDRESS, data);
     if (data[31:8] !== 24'h574500 || int'(data[7:0]) != lanes)
       fail($sformatf("ID reads 0x%h after a write", data));
     ahb_single(op_make(1'b1, STATUS_ADDRESS, 32'hFFFF_FFFF), reply);
-    $display("note: a write to STATUS gets %s", response_name(reply));
+    expect_reply(reply, 1'b0, "write to STATUS");
     reg_expect(STATUS_ADDRESS, 0, "STATUS after a write");
     if (errors == errors_before)
       $display("check register fields: IRQ_ENABLE, CODE_CFG limits and enable rule, SKIPS clear, read-only registers");
@@ -1932,10 +1954,15 @@ module weevil_tb;
     check_after_core_release();
   endtask
 
-  // asserted at a random point of a core cycle and released after length_ps at the earliest
-  task automatic core_reset_checked(input int length_ps, input bit accesses);
+  // asserted at a random point of a core cycle and released after length_ps at the earliest, with
+  // probe reads of STATUS from the first (1) or second (2) fabric edge after the release
+  task automatic core_reset_checked(input int length_ps, input bit accesses, input int probe = 0);
     longint start;
     logic [31:0] data;
+    logic [31:0] staged;
+    logic [31:0] upper;
+    logic [63:0] word;
+    int spare;
     #(random_range(20, core_period_ps() - 20) * 1ps);
     start = now_ps();
     core_rst_n = 1'b0;
@@ -1943,6 +1970,8 @@ module weevil_tb;
     skips_expected = 0;
     for (int c = 0; c < 8; c++)
       code_cfg[c] = '0;
+    spare = free_code() < 0 ? -1 : 128 * free_code() + 127;
+    staged = $urandom;
     if (accesses) begin
       repeat (4) @(posedge fabric_clk);
       reg_read(STATUS_ADDRESS, data, 1'b1);
@@ -1954,15 +1983,25 @@ module weevil_tb;
       if (data[31:8] !== 24'h574500)
         fail($sformatf("ID reads 0x%h in core reset", data));
       reg_expect(IRQ_ENABLE_ADDRESS, {28'd0, irq_enable}, "IRQ_ENABLE in core reset");
+
+      // parts other than the last only reach the staging register
+      if (spare < 0)
+        fail($sformatf("case %s has no free code for a staged write", case_name));
+      else
+        reg_write(gen_address(spare), staged);
+      reg_write(pat_address(2) + 16'd12, $urandom);
     end
     if (now_ps() - start < length_ps)
       #((length_ps - (now_ps() - start)) * 1ps);
 
-    // released inside a fabric cycle whose closing edge takes a STATUS read
+    // released inside a fabric cycle whose closing edge takes the first probe read
     @(posedge fabric_clk);
-    if (accesses) begin
+    if (probe != 0) begin
       ahb_op_t    ops[$];
       ahb_reply_t replies[$];
+      string      outcomes;
+      if (probe == 2)
+        ops.push_back(op_make(1'b0, ID_ADDRESS, 32'h0));
       for (int i = 0; i < 3; i++)
         ops.push_back(op_make(1'b0, STATUS_ADDRESS, 32'h0));
       fork
@@ -1972,21 +2011,33 @@ module weevil_tb;
           release_core_reset();
         end
       join
-      if (replies[0].abandoned || !replies[0].error)
-        fail($sformatf("STATUS read at the first fabric edge after core reset: %s", response_name(replies[0])));
-      for (int i = 1; i < 3; i++)
-        if (replies[i].taken_ps - replies[0].taken_ps >= 3 * 2500 && (replies[i].abandoned || replies[i].error))
-          fail($sformatf("STATUS read at fabric edge %0d after core reset: %s",
-                         (replies[i].taken_ps - replies[0].taken_ps) / 2500 + 1, response_name(replies[i])));
-      $display("check core reset release: STATUS reads at fabric edges 1, %0d and %0d after release: %s, %s, %s",
-               (replies[1].taken_ps - replies[0].taken_ps) / 2500 + 1,
-               (replies[2].taken_ps - replies[0].taken_ps) / 2500 + 1, response_name(replies[0]),
-               response_name(replies[1]), response_name(replies[2]));
+      outcomes = "";
+      foreach (replies[i]) begin
+        int  edge_number;
+        bit  early;
+        edge_number = int'((replies[i].taken_ps - replies[0].taken_ps + 1250) / 2500) + 1;
+        early = ops[i].address == STATUS_ADDRESS && edge_number <= 2;
+        if (replies[i].abandoned || replies[i].error !== early)
+          fail($sformatf("read of 0x%h at fabric edge %0d after core reset: %s, expected %s", ops[i].address,
+                         edge_number, response_name(replies[i]), early ? "ERROR" : "OKAY"));
+        outcomes = {outcomes, $sformatf(" %0d:%s", edge_number, response_name(replies[i]))};
+      end
+      $display("check core reset release: reads at fabric edges after release:%s", outcomes);
     end else begin
       #(random_range(50, 2400) * 1ps);
       release_core_reset();
     end
     repeat (4) @(posedge fabric_clk);
+
+    // the last part completes the word with the part staged in reset
+    if (accesses && spare >= 0) begin
+      upper = $urandom;
+      reg_write(gen_address(spare) + 16'd4, upper);
+      gen_read(spare, word);
+      if (word !== {upper, staged})
+        fail($sformatf("generator word %0d reads %h, expected %h with part 0 staged in core reset", spare, word,
+                       {upper, staged}));
+    end
   endtask
 
   task automatic check_core_cleared();
@@ -2021,7 +2072,7 @@ module weevil_tb;
         break;
       @(posedge core_clk);
     end
-    core_reset_checked(random_range(10000, 30000), 1'b1);
+    core_reset_checked(random_range(10000, 30000), 1'b1, 1);
     check_core_cleared();
     check_memories(4, "memories after core reset");
     program_configs();
@@ -2035,7 +2086,7 @@ module weevil_tb;
     while (dec_valid !== 1'b1)
       @(posedge core_clk);
     repeat (random_range(5, 50)) @(posedge core_clk);
-    core_reset_checked(random_range(10000, 15000), 1'b0);
+    core_reset_checked(random_range(10000, 15000), 1'b0, 2);
     check_core_cleared();
     program_configs();
     ready_mode = READY_HIGH;
