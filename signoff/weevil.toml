@@ -50,7 +50,8 @@ reason = "asserted asynchronously and released through the two-flop reset synchr
 [[crossing]]
 scheme = "synchroniser"
 from = ["fabric_rst_n"]
-reason = "timed on fabric_clk and synchronized into core_clk by u_reset.u_fabric_rst_core, which returns the core side of the crossing to idle"
+to = ["u_reset.u_fabric_rst_core.*"]
+reason = "timed on fabric_clk like HRESETn and used synchronously in the fabric domain; its only path into core_clk is the synchronizer u_reset.u_fabric_rst_core, which returns the core side of the crossing to idle"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -87,6 +88,17 @@ scheme = "qualified"
 from = ["u_xcore.event_bits*"]
 reason = "event bits held while event_req is high, taken into IRQ_STATUS only on the first cycle of the synchronized event request"
 
+# structure
+[[allow]]
+what = "constant_output"
+names = ["dec_metric[14]", "dec_metric[15]"]
+reason = "a metric is at most 64 x 127 + 3 x 127 = 8,509 and fits in 14 bits, so the specification ties the top two bits of dec_metric to zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "the AHB-Lite slave takes every burst as single transfers and ignores protection and lock, as the specification states"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -96,3 +108,13 @@ reason = "scan flops are swapped in and the chains stitched after the floorplan,
 
 [power]
 workload = "test=workload"
+
+[[coverage.exclude]]
+module = "weevil_engine"
+text = ["default: emit_state <= EMIT_IDLE;"]
+reason = "emit_state is reset to EMIT_IDLE and only ever assigned one of its nine named states, so no functional input gives one of the seven unused codes of the 4-bit register"
+
+[[coverage.exclude]]
+module = "weevil_engine_recover"
+text = ["default: state <= REC_IDLE;"]
+reason = "state is reset to REC_IDLE and only ever assigned one of its six named states, so no functional input gives one of the two unused codes of the 3-bit register"
