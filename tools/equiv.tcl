@@ -1,7 +1,7 @@
 source $::env(FLOW_SETUP)
 set stage [lindex $argv 0]
-if {$stage ni {synth place}} {
-  puts stderr "usage: equiv.tcl synth|place"
+if {$stage ni {synth place final}} {
+  puts stderr "usage: equiv.tcl synth|place|final"
   exit 1
 }
 set threads 4
@@ -36,7 +36,7 @@ foreach setting $::env(EQUIV_PARAMETERS) {
 }
 
 # after placement scan_out is driven by the chains, so it is taken off both sides and scan_en is held low
-if {$stage eq "place"} {
+if {$stage in {place final}} {
   lappend reference --remove-port scan_out
 }
 exec gatesyn ref {*}$reference {*}$::env(EQUIV_SOURCES) >@ stdout 2>@ stderr
@@ -45,7 +45,7 @@ exec gatesyn ref {*}$reference {*}$::env(EQUIV_SOURCES) >@ stdout 2>@ stderr
 set channel [open $build/$stage/$design.v]
 set netlist [read $channel]
 close $channel
-if {$stage eq "place"} {
+if {$stage in {place final}} {
   set header_end [string first ");" $netlist]
   set header [string range $netlist 0 [expr {$header_end - 1}]]
   set ports {}
@@ -77,7 +77,7 @@ puts $job "golden_x: free"
 puts $job "coarse_cells: true"
 puts $job "clock: \[core_clk, fabric_clk\]"
 puts $job "control_rule: off"
-if {$stage eq "place"} {
+if {$stage in {place final}} {
   puts $job "constants: {scan_en: 0}"
 }
 puts $job "hints: \['$build/synth/stages'\]"

@@ -18,3 +18,6 @@ EQUIV_SCRIPT = tools/equiv.tcl
 
 # the bench in the four-state simulator
 SIMULATOR_BENCH = bash tools/simulator_bench.sh
+
+# gate-level runs of a netlist in the four-state simulator, with the kit's cell models
+NETLIST_SIM = bash tools/netlist_sim.sh
