@@ -88,7 +88,7 @@
   "flow": {
     "config": "flow/weevil/setup.tcl",
     "sdc": [
-      "sdc/func.sdc"
+      "sdc/layout.sdc"
     ]
   },
   "goal": {

@@ -6,14 +6,15 @@ WEEVIL_BUILD ?= $(or $(BUILD),build)/weevil
 WEEVIL_LANES ?= $(shell sed -n 's/.*parameter int LANES = \([0-9]*\).*/\1/p' rtl/weevil.sv)
 WEEVIL_RTL ?= $(sort $(wildcard rtl/*.sv))
 WEEVIL_SDC ?= sdc/func.sdc
+WEEVIL_LAYOUT_SDC ?= sdc/layout.sdc
 WEEVIL_FLOW := flow/weevil
 
 WEEVIL_SETUP ?= $(WEEVIL_FLOW)/setup.tcl
 export FLOW_SETUP := $(WEEVIL_SETUP)
 export FLOW_BUILD := $(WEEVIL_BUILD)
-export FLOW_SDC := $(WEEVIL_SDC)
+export FLOW_SDC := $(WEEVIL_LAYOUT_SDC)
 
-COMMON_SCRIPTS := $(FLOW_SETUP) flow/lib/common.tcl
+COMMON_SCRIPTS := $(FLOW_SETUP) flow/lib/common.tcl $(wildcard sdc/*.sdc)
 FLOORPLAN_SCRIPTS := $(addprefix $(WEEVIL_FLOW)/,floorplan.tcl scan_swap.tcl power.tcl)
 PLACE_SCRIPTS := $(addprefix $(WEEVIL_FLOW)/,place.tcl scan_stitch.tcl)
 
@@ -28,7 +29,7 @@ place: $(WEEVIL_BUILD)/place/weevil.odb
 
 SYNTH_INPUTS = SYNTH_OUT=$(@D) SYNTH_SOURCES="$(WEEVIL_RTL)" SYNTH_SDC=$(WEEVIL_SDC) SYNTH_PARAMETERS="LANES=$(WEEVIL_LANES)"
 
-$(WEEVIL_BUILD)/synth/weevil.v: $(WEEVIL_RTL) $(WEEVIL_SDC) $(FLOW_SETUP) tools/synth.tcl scripts/cell_counts.py
+$(WEEVIL_BUILD)/synth/weevil.v: $(WEEVIL_RTL) $(wildcard sdc/*.sdc) $(FLOW_SETUP) tools/synth.tcl scripts/cell_counts.py
 	@mkdir -p $(@D)
 	$(SYNTH_INPUTS) $(SYNTH) synchronizers > $(@D)/synchronizers.log 2>&1 || (tail -20 $(@D)/synchronizers.log; false)
 	$(SYNTH_INPUTS) $(call measure,synth,$(@D)) $(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
@@ -79,11 +80,12 @@ $(WEEVIL_BUILD)/cts/clock_%.txt: $(WEEVIL_BUILD)/cts/weevil.odb scripts/clock_re
 	@tail -6 $@
 
 
-# equivalence with the sources, of the synthesized and the placed netlist
-.PHONY: equiv-synth equiv-place
+# equivalence with the sources, of the synthesized, placed and routed netlists
+.PHONY: equiv-synth equiv-place equiv-final
 
 equiv-synth: $(WEEVIL_BUILD)/equiv/synth/pass.txt
 equiv-place: $(WEEVIL_BUILD)/equiv/place/pass.txt
+equiv-final: $(WEEVIL_BUILD)/equiv/final/pass.txt
 
 EQUIV_INPUTS = EQUIV_SOURCES="$(WEEVIL_RTL)" EQUIV_PARAMETERS="LANES=$(WEEVIL_LANES)"
 
@@ -93,3 +95,51 @@ $(WEEVIL_BUILD)/equiv/%/pass.txt: $(WEEVIL_BUILD)/%/weevil.v $(WEEVIL_RTL) $(FLO
 	@cat $@ $(@D)/time.txt
 
 $(WEEVIL_BUILD)/place/weevil.v: $(WEEVIL_BUILD)/place/weevil.odb ;
+
+# routing: global route with repair, detailed route, then fill.
+# Routed timing is judged by sign-off's own extraction (make signoff-timing).
+.PHONY: route-global route final gds
+
+ROUTE_GLOBAL_SCRIPTS := $(WEEVIL_FLOW)/route_global.tcl
+ROUTE_SCRIPTS := $(WEEVIL_FLOW)/route.tcl
+FINAL_SCRIPTS := $(WEEVIL_FLOW)/final.tcl
+
+route-global: $(WEEVIL_BUILD)/route_global/weevil.odb
+route: $(WEEVIL_BUILD)/route/weevil.odb
+final: $(WEEVIL_BUILD)/final/weevil.odb
+gds: $(WEEVIL_BUILD)/final/weevil.gds
+
+$(WEEVIL_BUILD)/route_global/weevil.odb: $(WEEVIL_BUILD)/cts/weevil.odb $(COMMON_SCRIPTS) $(ROUTE_GLOBAL_SCRIPTS)
+	@mkdir -p $(@D)
+	$(call measure,route_global,$(@D)) $(call layout_run,$(ROUTE_GLOBAL_SCRIPTS),$(@D)/route_global.log) > /dev/null \
+	  || (tail -20 $(@D)/route_global.log; false)
+	@cat $(@D)/time.txt $(@D)/slack.txt
+	@grep -E 'GRT-9010|GRT-9011' $(@D)/route_global.log | tail -2
+
+$(WEEVIL_BUILD)/route/weevil.odb: $(WEEVIL_BUILD)/route_global/weevil.odb $(COMMON_SCRIPTS) $(ROUTE_SCRIPTS)
+	@mkdir -p $(@D)
+	$(call measure,route,$(@D)) $(call layout_run,$(ROUTE_SCRIPTS),$(@D)/route.log) > /dev/null \
+	  || (tail -20 $(@D)/route.log; false)
+	@cat $(@D)/time.txt
+	@grep -E 'DRT-9910|Violations left' $(@D)/route.log || true
+
+$(WEEVIL_BUILD)/final/weevil.odb: $(WEEVIL_BUILD)/route/weevil.odb $(COMMON_SCRIPTS) $(FINAL_SCRIPTS)
+	@mkdir -p $(@D)
+	$(call measure,final,$(@D)) $(call layout_run,$(WEEVIL_FLOW)/final.tcl,$(@D)/final.log) > /dev/null \
+	  || (tail -20 $(@D)/final.log; false)
+	@cat $(@D)/time.txt $(@D)/unrouted.txt
+	python3 scripts/placed_cells.py $(@D)/weevil.def | tee $(@D)/placed_cells.txt
+
+$(WEEVIL_BUILD)/final/weevil.v: $(WEEVIL_BUILD)/final/weevil.odb ;
+
+# the kit's cell layouts merged into the routed DEF; the fake macros have no layout
+$(WEEVIL_BUILD)/final/weevil.gds: $(WEEVIL_BUILD)/final/weevil.odb scripts/gds_merge.py
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(WEEVIL_BUILD)/final/weevil.def \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(foreach file,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef),--lef $(file)) \
+	  $(foreach file,$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds),--gds $(file)) \
+	  --allow-empty 'fake*' --out $@ > $(@D)/gds_merge.log 2>&1 || (cat $(@D)/gds_merge.log; rm -f $@; false)
+	@cat $(@D)/gds_merge.log
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(WEEVIL_BUILD)/final/weevil.def LAYOUT_PNG=$(@D)/weevil.png \
+	  $(OPENROAD) scripts/layout_picture.tcl > $(@D)/picture.log 2>&1

@@ -65,14 +65,68 @@ foreach {group count} [list gen 4 bank 16 pattern 8 shared 1] {
 }
 puts "macros: 4 generator, 16 bank, 8 pattern, $lanes lane, 1 shared row"
 
+# The register files' supply bars end 48 nm inside their signal pins, so a via on a pin breaks
+# spacing to the bar. Each macro moves by the fewest sites, at most eight, that keep every M5
+# track off its pin edge with the nearest one 15 to 21 nm outside it, where the router puts the via.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+set m5_origin [expr {$m5_origin / double($dbu)}]
+set m5_step [expr {$m5_step / double($dbu)}]
+
+proc pin_track_clear {inst x orient} {
+  global m5_origin m5_step pin_track_gap
+  set width [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  if {$orient eq "R0"} {
+    set outside [expr {$m5_origin + floor(($x - $m5_origin) / $m5_step + 1e-9) * $m5_step}]
+    set gap [expr {$x - $outside}]
+  } else {
+    set edge [expr {$x + $width}]
+    set outside [expr {$m5_origin + ceil(($edge - $m5_origin) / $m5_step - 1e-9) * $m5_step}]
+    set gap [expr {$outside - $edge}]
+  }
+  expr {$gap >= [lindex $pin_track_gap 0] - 1e-6 && $gap <= [lindex $pin_track_gap 1] + 1e-6}
+}
+
+proc overlaps_placed {inst x y} {
+  global placed_boxes dbu
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  foreach box $placed_boxes {
+    lassign $box left bottom right top
+    if {$x < $right - 1e-6 && $x + $width > $left + 1e-6 && $y < $top - 1e-6 && $y + $height > $bottom + 1e-6} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set placed_boxes {}
 proc place_block_macro {inst x y orient} {
-  global x0 y0 site_width row_height dbu pin_channel pin_channel_density
+  global x0 y0 x1 site_width macro_y_grid dbu pin_channel pin_channel_density placed_boxes
   set x [snap $x $x0 $site_width]
-  set y [snap $y $y0 $row_height]
+  set y [snap $y $y0 $macro_y_grid]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set chosen {}
+  foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set candidate [expr {$x + $shift * $site_width}]
+    if {$candidate < $x0 - 1e-6 || $candidate + $width > $x1 + 1e-6} {
+      continue
+    }
+    if {[pin_track_clear $inst $candidate $orient] && ![overlaps_placed $inst $candidate $y]} {
+      set chosen $candidate
+      break
+    }
+  }
+  if {$chosen eq {}} {
+    error "no site within eight of [$inst getName] keeps M5 tracks off its pins"
+  }
+  set x $chosen
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
+  lappend placed_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   set left [expr {[$box xMin] / double($dbu)}]
   set right [expr {[$box xMax] / double($dbu)}]
   set bottom [expr {[$box yMin] / double($dbu)}]
@@ -94,7 +148,7 @@ set strip_x0 [expr {$x1 - $band_strip}]
 
 # west band: generator store in one column on the south side, pins east
 lassign $size(gen) width height
-set pitch [expr {ceil($height / $row_height) * $row_height}]
+set pitch [expr {ceil($height / $macro_y_grid) * $macro_y_grid}]
 set count [llength $found(gen)]
 foreach entry $found(gen) {
   lassign $entry index inst
@@ -125,7 +179,7 @@ set lanes_width [expr {$strip_x0 - $lanes_x0}]
 set side_width [expr {($lanes_width - 2 * $pattern_width - $dispatch_channel) / 2.0}]
 set spine_x0 [expr {$lanes_x0 + $side_width}]
 set spine_x1 [expr {$spine_x0 + 2 * $pattern_width + $dispatch_channel}]
-set pitch [expr {ceil($pattern_height / $row_height) * $row_height}]
+set pitch [expr {ceil($pattern_height / $macro_y_grid) * $macro_y_grid}]
 set stack_y0 [expr {$y0 + ($core_height - 4 * $pitch) / 2.0}]
 foreach entry $found(pattern) {
   lassign $entry index inst
@@ -190,7 +244,7 @@ proc bus {name width} {
 }
 
 # llr stream beside the ingress, north of the generator column
-set gen_top [expr {$y0 + [llength $found(gen)] * ceil([lindex $size(gen) 1] / $row_height) * $row_height}]
+set gen_top [expr {$y0 + [llength $found(gen)] * ceil([lindex $size(gen) 1] / $macro_y_grid) * $macro_y_grid}]
 set llr_pins [list llr_valid llr_ready llr_last {*}[bus llr_data 64]]
 spread_pins [lreverse $llr_pins] $pin_layer_vertical_edge west [expr {$gen_top + 2.0}] [expr {$y1 - 2.0}]
 

@@ -3,7 +3,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails, straps, and M7 straps between the chip's bands as the block's supply pins
+# rails, straps, and two pairs of M7 straps between each two of the chip's bands as the block's
+# supply pins. One pair a period left 3.07% of static drop at the engine's register files.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -11,9 +12,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 set first_band [lindex $m7_bands 0]
 set strap_pair [expr {2 * $m7_strap_width + $m7_strap_spacing}]
-set strap_x [expr {[lindex $first_band 1] + ($period - ([lindex $first_band 1] - [lindex $first_band 0]) - $strap_pair) / 2.0}]
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
-  -pitch $period -offset [expr {$strap_x - $x0}]
+set free_width [expr {$period - ([lindex $first_band 1] - [lindex $first_band 0])}]
+foreach strap_x [list [expr {[lindex $first_band 1] + $m7_strap_margin}] \
+                      [expr {[lindex $first_band 1] + $free_width - $m7_strap_margin - $strap_pair}]] {
+  add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+    -pitch $period -offset [expr {$strap_x - $x0}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -36,6 +36,13 @@ set band_strip 20.0
 
 # macro keep-out for rows, and the wider channel kept light at each pin edge
 set macro_halo 1.08
+
+# macro origins sit on a multiple of the row height and the M4 pitch (0.27 and 0.048 um), which puts
+# every M4 pin of the kit's macros on a track
+set macro_y_grid 2.16
+
+# least and greatest distance from a macro's pin edge to the nearest M5 track outside it, in um
+set pin_track_gap {0.015 0.021}
 set pin_channel 6.0
 set pin_channel_density 40
 
@@ -53,6 +60,7 @@ set m7_band_pitch 24.0
 set m7_band_share 0.36
 set m7_strap_width 0.544
 set m7_strap_spacing 0.544
+set m7_strap_margin 1.0
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -87,3 +95,31 @@ set clock_skew_limit 60
 set macro_clock_advance 30
 set macro_clock_passes 4
 set macro_offset_limit 60
+
+# routing
+set clock_min_layer M4
+# the lower layers lose tracks to pin access. Above M4 no cell pin lies, and the straps already count
+# as blockages, so those layers are derated less. M6 is the only horizontal layer over the pattern
+# table's two macro columns, which every east-west net of the lane band must cross.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+set congestion_iterations 60
+set route_threads 10
+# repair on the routed design, in ps
+set eco_hold_margin 5
+set eco_setup_margin 0
+
+# fill in every Vt, since a row segment between SLVT cells needs SLVT fill
+set fill_masters {}
+foreach vt $vt_list {
+  foreach master {FILLER FILLERxp5} {
+    lappend fill_masters ${master}_ASAP7_75t_[dict get $vt_tags $vt]
+  }
+}
+
+# placed count and pin order checks
+set placed_cell_target 82000
+# the cells that hold repair adds after the clock tree are an open item, so the ceiling sits 10% above the target
+set placed_cell_limit 90200
+set pin_order_file flow/weevil/pin_order.txt
+# the B0 outline moves the east edge, so east pins keep their order but not their place
+set pin_moving_edges {east}
