@@ -2,6 +2,7 @@
 """Hold a placed DEF of weevil and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import bisect
 import math
 import os
 import re
@@ -299,6 +300,8 @@ def main():
         if master["class"].startswith("BLOCK"):
             macros.append((name, component, width, height))
             continue
+        if master["class"] == "CORE SPACER":
+            continue
         area = width * height
         cell_total += area
         cell_area[component["x"] + width / 2] += area
@@ -383,11 +386,20 @@ def main():
     # M7 tracks kept for the chip
     start, count, step = design["tracks_m7"]
     tracks = [(start + i * step) / design["dbu"] for i in range(count)]
-    shapes = sorted(design["m7_shapes"])
     half_width = 0.016
 
+    # shapes merged into x spans, because a routed design has too many to scan for each track
+    spans = []
+    for left, _, right, _ in sorted(design["m7_shapes"]):
+        if spans and left - half_width < spans[-1][1]:
+            spans[-1][1] = max(spans[-1][1], right + half_width)
+        else:
+            spans.append([left - half_width, right + half_width])
+    starts = [left for left, _ in spans]
+
     def touched(x):
-        return any(left - half_width < x < right + half_width for left, _, right, _ in shapes)
+        index = bisect.bisect_left(starts, x) - 1
+        return index >= 0 and x < spans[index][1]
 
     def blocked(x):
         return any(left <= x - half_width and x + half_width <= right for left, _, right, _ in design["m7_blockages"])

@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+"""Fail on router DRC markers or unrouted nets that signoff/pending does not list.
+
+Rows router_drc and unrouted_nets of signoff/pending give the listed count as 'N markers' or
+'N nets'; a larger count fails.
+"""
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--drc", required=True, help="the detailed router's violation report")
+parser.add_argument("--unrouted", required=True, help="the routing stage's unrouted-net list")
+parser.add_argument("--pending", default="signoff/pending")
+arguments = parser.parse_args()
+
+markers = 0
+for line in open(arguments.drc):
+    if line.startswith("violation type:"):
+        markers += 1
+    elif re.match(r"\s*(srcs:|comment:|bbox =|congestion|$)", line) or line.startswith("\t"):
+        continue
+    else:
+        sys.exit(f"check_route: unparsed line in {arguments.drc}: {line.rstrip()}")
+
+lines = open(arguments.unrouted).read().splitlines()
+match = re.match(r"unrouted nets (\d+)$", lines[0]) if lines else None
+if not match or int(match.group(1)) != len(lines) - 1:
+    sys.exit(f"check_route: {arguments.unrouted} does not start with a matching 'unrouted nets N' line")
+unrouted = int(match.group(1))
+
+listed = {}
+try:
+    for line in open(arguments.pending):
+        fields = line.split(None, 1)
+        if fields and fields[0] in ("router_drc", "unrouted_nets"):
+            number = re.search(r"(\d+) (markers|nets)", line)
+            if not number:
+                sys.exit(f"check_route: row {fields[0]} gives no 'N markers' or 'N nets' figure")
+            listed[fields[0]] = int(number.group(1))
+except FileNotFoundError:
+    pass
+
+status = 0
+for key, count, unit in (("router_drc", markers, "markers"), ("unrouted_nets", unrouted, "nets")):
+    print(f"{key}: {count} {unit}")
+    if count == 0:
+        if key in listed:
+            print(f"check_route: {key} is listed in {arguments.pending} but nothing fails; remove the row")
+            status = 1
+    elif key not in listed:
+        print(f"check_route: {count} {unit} that {arguments.pending} does not list under {key}")
+        status = 1
+    elif count > listed[key]:
+        print(f"check_route: {count} {unit}, more than the listed {listed[key]}")
+        status = 1
+sys.exit(status)
