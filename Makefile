@@ -1,13 +1,16 @@
-# weevil: RTL to placed database, checks and sign-off
+# weevil: RTL to GDS, checks and sign-off
 
 SHELL := /bin/bash
 PYTHON ?= python3
 BUILD ?= build
+KLAYOUT_PYTHON ?= python3
 
 -include tools/tools.mk
 -include flow/weevil.mk
+-include scripts/checks.mk
+-include sim/netlist.mk
 
-.PHONY: cases check-cases lint bench early check-place bench-four-state ci
+.PHONY: cases check-cases lint bench early check-place check-final signoff-timing bench-four-state ci signoff
 
 # test vectors from the reference model
 cases:
@@ -34,11 +37,29 @@ check-place: $(BUILD)/weevil/place/weevil.odb
 	python3 scripts/placed_cells.py $(BUILD)/weevil/place/weevil.def | tee $(BUILD)/weevil/place/placed_cells.txt
 	python3 scripts/check_slack.py $(BUILD)/weevil/place/slack.txt --stage placed
 
+# the routed design against its listed misses
+check-final: $(BUILD)/weevil/final/weevil.odb
+	python3 scripts/check_slack.py $(BUILD)/weevil/route_global/slack.txt --stage global
+	python3 scripts/check_route.py --drc $(BUILD)/weevil/final/route_drc.rpt --unrouted $(BUILD)/weevil/final/unrouted.txt
+
+# routed timing and limits on sign-off's own extraction, between layouts
+signoff-timing: $(BUILD)/weevil/final/weevil.gds
+	signoff run signoff/weevil.toml --only slack,electrical --out $(BUILD)/signoff/timing
+
 ci: check-cases bench-four-state
-	signoff run signoff/weevil.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) place check-place
+	signoff run signoff/weevil.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) place check-place check-scripts
 	signoff run signoff/weevil.toml --early $(BUILD)/weevil/place/weevil.def --out $(BUILD)/signoff/early
-	$(MAKE) equiv-synth equiv-place
+	$(MAKE) final check-final gds signoff-timing
+	$(MAKE) check-targets DEF=$(BUILD)/weevil/final/weevil.def
+	$(MAKE) equiv-synth equiv-final
+	$(MAKE) scan-shift reset-x NETLIST=$(BUILD)/weevil/final/weevil.v
+
+# every stage to GDS, the whole sign-off, then the project's own checks, each run to its end
+signoff: gds
+	signoff run signoff/weevil.toml --out $(BUILD)/signoff/weevil
+	$(MAKE) -k check-final check-targets check-scripts cts equiv-final scan-shift reset-x \
+	  DEF=$(BUILD)/weevil/final/weevil.def NETLIST=$(BUILD)/weevil/final/weevil.v
 
 # the bench in the four-state simulator, and from random start states
 bench-four-state:

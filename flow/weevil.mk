@@ -143,3 +143,9 @@ $(WEEVIL_BUILD)/final/weevil.gds: $(WEEVIL_BUILD)/final/weevil.odb scripts/gds_m
 	@cat $(@D)/gds_merge.log
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(WEEVIL_BUILD)/final/weevil.def LAYOUT_PNG=$(@D)/weevil.png \
 	  $(OPENROAD) scripts/layout_picture.tcl > $(@D)/picture.log 2>&1
+
+# the committed picture of the routed layout
+.PHONY: picture
+picture: $(WEEVIL_BUILD)/final/weevil.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=doc/layout.png LAYOUT_WIDTH=900 \
+	  $(OPENROAD) scripts/layout_picture.tcl > $(WEEVIL_BUILD)/final/picture_doc.log 2>&1

@@ -10,7 +10,7 @@ foreach master $macro_masters {
 read_def $::env(LAYOUT_DEF)
 
 # cells and macros stand out better without the supply grid and the blockages
-save_image -width 1800 \
+save_image -width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 1800}] \
   -display_option [list Nets/Power false] \
   -display_option [list Nets/Ground false] \
   -display_option [list Blockages/Routing false] \

@@ -96,8 +96,8 @@ reason = "a metric is at most 64 x 127 + 3 x 127 = 8,509 and fits in 14 bits, so
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
-reason = "the AHB-Lite slave takes every burst as single transfers and ignores protection and lock, as the specification states"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave takes every burst as single transfers and ignores protection and lock, as the specification states; IDLE and BUSY both get a zero-wait OKAY and NONSEQ and SEQ both start a transfer, so only ahb_htrans[1] is decoded"
 
 # scan
 [[inserted]]

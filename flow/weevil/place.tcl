@@ -27,6 +27,15 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 estimate_parasitics -placement
 buffer_ports
+
+# Sign-off wants a buffer between every port and its logic, and timing repair removed the one on
+# llr_valid after the clock tree (run 08b), so the nets between ports and their buffers are kept.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] eq "SIGNAL" && [$bterm getName] ni {core_clk fabric_clk}} {
+    $net setDoNotTouch 1
+  }
+}
 repair_design
 detailed_placement
 improve_placement
