@@ -439,7 +439,7 @@ def check_chains(design, cells, setup, report):
         return master["pins"].get(pin, "INPUT")
 
     def is_repeater(master):
-        return re.match(r"^(BUF|INV|HB)", master) is not None
+        return re.match(r"^(BUF|INV|CKINVDC|HB)", master) is not None
 
     def driver(net):
         for component, pin in nets.get(net, []):

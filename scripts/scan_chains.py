@@ -24,7 +24,8 @@ def is_buffer(cell):
 
 
 def is_inverter(cell):
-    return cell.startswith("INV")
+    # repair also uses the clock inverter CKINVDC as a data repeater
+    return cell.startswith(("INV", "CKINVDC"))
 
 
 class Netlist:
