@@ -188,14 +188,45 @@ Each band is sized from its own macros and cells, because the average utilizatio
    * - macro halo
      - 1.08 um, and a 6 um channel at each pin edge kept at 40% density during global placement for hold buffers
 
-The core height is set by the pattern table: four 46.8 um macros stand in each column, 195.8 um with their halos. The width then follows from the utilization. The placed standard-cell area at 8 lanes is 14,271 um2 and the free placement area is 29,638 um2, which gives 48.2% before the clock tree and hold repair. Those are expected to add several points, and the A0 outline is fixed at RTL freeze from the placed area at that time, at 52%. Macros keep R0 or MY, so their pin edges stay vertical on M4. Every north and south pin stays at least 20 um from the east edge, so that the B0 outline keeps them in place. The floorplan script finds every object by query and computes all coordinates from the die size and ``LANES``.
+The core height is set by the pattern table: four 46.8 um macros stand in each column, 190.1 um on the macro grid below. The width then follows from the utilization. Macro origins lie on a 2.16 um grid in y, a multiple of the row height and the M4 pitch, so that every M4 pin is on a track. In x each macro moves by at most eight sites until the nearest M5 track lies 15 to 21 nm outside its pin edge and none crosses a pin. The 128x64 register files have supply bars only 24 nm inside their pins, and a via on a pin breaks spacing to them (1,588 router markers in run 08a). Macros keep R0 or MY, so their pin edges stay vertical on M4. Every north and south pin stays at least 20 um from the east edge, so that the B0 outline keeps them in place. The floorplan script finds every object by query and computes all coordinates from the die size and ``LANES``.
 
 Utilization is the standard-cell area (logic, buffers, clock tree and taps, without fill or decap) over the free placement area, which is the core area less each macro's footprint grown by its halo.
+
+Outline
+~~~~~~~
+
+The A0 outline is derived from the frozen design's routed standard-cell area of 15,404 um2 (run 08c). With the core height fixed at 197.10 um by the pattern table and a core margin of 2.16 um, the free placement area grows by 197.10 um2 for each micron of core width. 52% needs 29,623 um2 of free area, 1.02 um of width more than the trial outline gives, so the trial outline is kept as A0 at 52.4%.
+
+The B0 outline gives up a full-height east strip that removes one tenth of the free placement area. No macro lies within 22 um of the east edge, so the strip removes 197.10 um2 of free area for each micron of width, and one tenth (2,942 um2) is 14.93 um. On the site grid the strip is 276 sites, 14.904 um, which removes 2,937.6 um2 (9.98%). North, west and south pins keep their places and the east pins move with the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - die (um)
+     - die area (um2)
+     - core (um)
+     - free placement area (um2)
+     - utilization
+   * - A0
+     - 280.800 x 201.420
+     - 56,558.736
+     - 276.480 x 197.100
+     - 29,421
+     - 52.4%
+   * - B0
+     - 265.896 x 201.420
+     - 53,556.772
+     - 261.576 x 197.100
+     - 26,483
+     - 58.2%
 
 Power and routing
 -----------------
 
-Signals use M1 to M7. M1 and M2 carry the standard-cell rails, M5 and M6 the straps, and vertical M7 straps form the block's supply pins. A third of the M7 tracks, in bands spread across the whole width, is kept free of every block shape for the chip's routes. Static IR drop is held to 3% of the supply on each rail, counting 1.5 mW for each 64x64 or 128x64 macro and 3 mW for each 256x64 or 64x256 macro.
+Signals use M1 to M7. M1 and M2 carry the standard-cell rails, M5 and M6 the straps, and vertical M7 straps form the block's supply pins. Each 23.4 um period of the M7 bands holds two pairs of straps, 1 um inside each end of the part that is not reserved. One pair a period left 3.07% of static drop at the engine's register files (run 08a), where the M6 straps carried the current up to 12 um to the nearest M7 strap.
+
+The two columns of pattern macros block M1 to M4 over nearly the full core height, so every east-west net of the lane band crosses them on M6. Global routing therefore derates the layers above M4, which hold no cell pins, by 10% only, and M2 to M4 by 20 to 25%. With 25% on every layer, 1,393 tracks overflowed, 988 of them on M6 (run 08a). A third of the M7 tracks, in bands spread across the whole width, is kept free of every block shape for the chip's routes. Static IR drop is held to 3% of the supply on each rail, counting 1.5 mW for each 64x64 or 128x64 macro and 3 mW for each 256x64 or 64x256 macro.
 
 Clock tree and test
 -------------------

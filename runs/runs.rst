@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run of the flow that decided something. Figures are at the SS corner, placed with ideal clocks (no tree yet), so hold, overflow and DRC are not measured before routing. Placed cells exclude taps, fill and decap.
+One row per run of the flow that decided something. Figures are at the SS corner, placed with ideal clocks (no tree yet) up to run 05, so hold, overflow and DRC are not measured before routing. From run 08 on, WNS, TNS and hold are the sign-off's on the routed layout, and overflow is the global router's in tracks. Placed cells exclude taps, fill and decap.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +149,42 @@ One row per run of the flow that decided something. Figures are at the SS corner
      - not routed
      - 51.3%
      - 07_macro_clock.rst
+   * - 08a
+     - 01e8bb4 without its last two fixes
+     - 8
+     - GDS, whole sign-off
+     - 71,049
+     - 93,286
+     - +24.1
+     - 0
+     - +3.3 ps at FF
+     - 39
+     - 0
+     - not measured
+     - 08_first_route.rst
+   * - 08b
+     - 01e8bb4
+     - 8
+     - GDS, whole sign-off
+     - 71,049
+     - 90,952
+     - +30.7
+     - 0
+     - +3.1 ps at FF
+     - 29
+     - 0
+     - 52.3%
+     - 08_first_route.rst
+   * - 08c
+     - 37bcf3d
+     - 8
+     - GDS, whole sign-off
+     - 71,049
+     - 91,069
+     - +7.5
+     - 0
+     - +3.9 ps at FF
+     - 29
+     - 0
+     - 52.3%
+     - 08_first_route.rst
