@@ -3,6 +3,8 @@ Runs
 
 One row per run of the flow that decided something. Figures are at the SS corner, placed with ideal clocks (no tree yet) up to run 05, so hold, overflow and DRC are not measured before routing. From run 08 on, WNS, TNS and hold are the sign-off's on the routed layout, and overflow is the global router's in tracks. Placed cells exclude taps, fill and decap.
 
+The RTL is frozen at commit e0c1679, its last change, from run 08c on: the first full pass through routing and the whole sign-off called for no RTL change.
+
 .. list-table::
    :header-rows: 1
 
