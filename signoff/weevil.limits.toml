@@ -84,3 +84,9 @@ fakeram7_64x256 = 3.0
 figure = "frame_cycles_at_16_lanes"
 value = "bench_cycles_per_frame * min(bench_lanes, 16) / 16"
 max = 1024
+
+# outline at RTL freeze: 280.800 x 201.420 um, 1.39:1, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 56558
+max = 56560
