@@ -47,8 +47,8 @@ $(WEEVIL_BUILD)/place/weevil.odb: $(WEEVIL_BUILD)/floorplan/weevil.odb $(COMMON_
 	$(call measure,place,$(@D)) $(call layout_run,$(WEEVIL_FLOW)/place.tcl,$(@D)/place.log) > /dev/null \
 	  || (tail -20 $(@D)/place.log; false)
 	@cat $(@D)/time.txt
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(@D)/weevil.def LAYOUT_PNG=$(@D)/weevil.png \
-	  $(OPENROAD) scripts/layout_picture.tcl > $(@D)/picture.log 2>&1
+	LAYOUT_DEF=$(@D)/weevil.def LAYOUT_PNG=$(@D)/weevil.png \
+	  $(KLAYOUT_PYTHON) scripts/layout_picture.py > $(@D)/picture.log 2>&1 || (cat $(@D)/picture.log; false)
 	python3 scripts/check_floorplan.py --def $(@D)/weevil.def --setup $(FLOW_SETUP) > $(@D)/check_floorplan.txt \
 	  || (cat $(@D)/check_floorplan.txt; false)
 	@tail -1 $(@D)/check_floorplan.txt
@@ -141,11 +141,36 @@ $(WEEVIL_BUILD)/final/weevil.gds: $(WEEVIL_BUILD)/final/weevil.odb scripts/gds_m
 	  $(foreach file,$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds),--gds $(file)) \
 	  --allow-empty 'fake*' --out $@ > $(@D)/gds_merge.log 2>&1 || (cat $(@D)/gds_merge.log; rm -f $@; false)
 	@cat $(@D)/gds_merge.log
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(WEEVIL_BUILD)/final/weevil.def LAYOUT_PNG=$(@D)/weevil.png \
-	  $(OPENROAD) scripts/layout_picture.tcl > $(@D)/picture.log 2>&1
+	LAYOUT_DEF=$(WEEVIL_BUILD)/final/weevil.def LAYOUT_PNG=$(@D)/weevil.png \
+	  $(KLAYOUT_PYTHON) scripts/layout_picture.py > $(@D)/picture.log 2>&1 || (cat $(@D)/picture.log; false)
 
-# the committed picture of the routed layout
-.PHONY: picture
-picture: $(WEEVIL_BUILD)/final/weevil.def
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=doc/layout.png LAYOUT_WIDTH=900 \
-	  $(OPENROAD) scripts/layout_picture.tcl > $(WEEVIL_BUILD)/final/picture_doc.log 2>&1
+# the committed pictures of the routed layout: macros, cells, M7 bands and straps, and cell density
+.PHONY: picture density
+picture: $(WEEVIL_BUILD)/final/weevil.def scripts/layout_picture.py
+	LAYOUT_DEF=$< LAYOUT_PNG=doc/layout.png LAYOUT_WIDTH=1200 \
+	  $(KLAYOUT_PYTHON) scripts/layout_picture.py > $(WEEVIL_BUILD)/final/picture_doc.log 2>&1 \
+	  || (cat $(WEEVIL_BUILD)/final/picture_doc.log; false)
+
+density: $(WEEVIL_BUILD)/final/weevil.def scripts/density_picture.py
+	$(KLAYOUT_PYTHON) scripts/density_picture.py --def $< --setup $(FLOW_SETUP) --out runs/density.png \
+	  --east-cut $(shell sed -n 's/^set b0_strip //p' $(FLOW_SETUP)) > $(WEEVIL_BUILD)/final/density.txt \
+	  || (cat $(WEEVIL_BUILD)/final/density.txt; false)
+	@cat $(WEEVIL_BUILD)/final/density.txt
+
+# hold buffers of the clock-tree stage by the endpoints that they serve
+.PHONY: hold-breakdown
+hold-breakdown: $(WEEVIL_BUILD)/cts/weevil.odb scripts/hold_breakdown.tcl
+	HOLD_STAGE=cts HOLD_REPORT=$(WEEVIL_BUILD)/cts/hold_breakdown.txt \
+	  $(call layout_run,scripts/hold_breakdown.tcl,$(WEEVIL_BUILD)/cts/hold_breakdown.log) > /dev/null \
+	  || (tail -5 $(WEEVIL_BUILD)/cts/hold_breakdown.log; false)
+	@head -30 $(WEEVIL_BUILD)/cts/hold_breakdown.txt
+
+# the B0 outline tried on a copy of an A0 stage: cells that would move, band densities after the cut
+.PHONY: b0-trial
+B0_TRIAL_STAGE ?= place
+b0-trial: $(WEEVIL_BUILD)/b0_trial/$(B0_TRIAL_STAGE)/b0_trial.txt
+$(WEEVIL_BUILD)/b0_trial/%/b0_trial.txt: $(WEEVIL_BUILD)/%/weevil.odb scripts/b0_trial.tcl $(COMMON_SCRIPTS)
+	@mkdir -p $(@D)
+	B0_TRIAL_DB=$< B0_TRIAL_OUT=$(@D) $(call layout_run,scripts/b0_trial.tcl,$(@D)/b0_trial.log) > /dev/null \
+	  || (cat $@ 2> /dev/null || tail -5 $(@D)/b0_trial.log; rm -f $@; false)
+	@cat $@
