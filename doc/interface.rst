@@ -430,11 +430,13 @@ Requests that meet
 Resets
 ------
 
-``core_rst_n`` is asserted asynchronously and released at any time. While it is asserted, ``llr_ready`` and ``dec_valid`` are low from the moment of assertion, every frame in the core domain and the held decision are discarded, ``CODE_CFG``, ``SKIPS`` and the busy state are cleared, and AHB accesses to the core domain get ERROR. The fabric domain is unchanged by it. ``llr_ready`` can rise from the fourth rising edge of ``core_clk`` after release. AHB transfers to the core domain whose address phase is at the third rising edge of ``fabric_clk`` after release or later are taken, and earlier ones get ERROR. Writes of a part other than the last only reach the staging register in the fabric domain, so they complete with OKAY during a core reset. A memory write that is crossing when ``core_rst_n`` is asserted is either made in full or not made. It gets ERROR, except that a write whose acknowledge has already reached the fabric domain completes with OKAY.
+``core_rst_n`` is asserted asynchronously and released at any time. While it is asserted, ``llr_ready`` and ``dec_valid`` are low from the moment of assertion, every frame in the core domain and the held decision are discarded, ``CODE_CFG``, ``SKIPS`` and the busy state are cleared, and AHB accesses to the core domain get ERROR. The fabric domain is unchanged by it. ``llr_ready`` rises at the fifth rising edge of ``core_clk`` after release, so the first beat can be taken at the sixth. A release that misses the recovery time of the reset synchronizer at an edge is counted from the next edge. AHB transfers to the core domain whose address phase is at the third rising edge of ``fabric_clk`` after release or later are taken, and earlier ones get ERROR. Writes of a part other than the last only reach the staging register in the fabric domain, so they complete with OKAY during a core reset. A memory write that is crossing when ``core_rst_n`` is asserted is either made in full or not made. It gets ERROR, except that a write whose acknowledge has already reached the fabric domain completes with OKAY.
 
 ``fabric_rst_n`` follows AHB's HRESETn: it is asserted and released in step with ``fabric_clk``. While it is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY, ``irq`` is low, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared. The core domain goes on decoding and sending decisions. An AHB transfer that was waiting for the crossing is abandoned, and the memory word that it was writing is either written in full or not written. A transfer in the first fabric cycle after release is taken, with wait states while an abandoned crossing finishes.
 
-The contents of the generator store and pattern table survive both resets. Events of decisions that leave while ``fabric_rst_n`` is asserted are lost, and an event within three core cycles of its assertion or release may be lost or kept.
+The contents of the generator store and pattern table survive both resets. Every SRAM is on ``core_clk`` and is written only by logic that the core reset clears. No SRAM is written at a rising edge of ``core_clk`` from the fourth after ``core_rst_n`` is asserted up to and including the fifth after it is released. A write can still be made at the first three edges, because the reset reaches the core logic through two timed stages and every write enable is a register.
+
+Events of decisions that leave while ``fabric_rst_n`` is asserted are lost, and an event within three core cycles of its assertion or release may be lost or kept.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

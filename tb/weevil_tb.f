@@ -28,3 +28,4 @@ sim/macros/fakeregfile_128x64.v
 sim/macros/fakeregfile_64x64.v
 sim/cells/ICGx2_ASAP7_75t_R.v
 tb/weevil_tb.sv
+tb/weevil_monitors.sv

@@ -106,7 +106,7 @@ module weevil_tb;
   // report
   task automatic fail(input string message);
     errors++;
-    $display("ERROR at %0t ps: %s", $time, message);
+    $display("ERROR at %0d ps: %s", now_ps(), message);
     if (errors >= 20)
       finish_bench();
   endtask
@@ -122,8 +122,15 @@ module weevil_tb;
     end
   endtask
 
+  // monitors that the four-state bench binds in report at this event, ahead of the verdict
+  event bench_end;
+
+  // the time goes through a real variable because Verilator reads $realtime in a cast expression
+  // as whole nanoseconds; the cast rounds to the nearest picosecond
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0 + 0.5);
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
   endfunction
 
   function automatic int core_period_ps();
@@ -138,10 +145,21 @@ module weevil_tb;
 
   bit clocks_on = 1'b0;
 
+  // each edge is stamped before the clock moves, so that a clock gate monitor reads the stamp of
+  // the edge that it sees
+  longint core_rise_ps = -1;
+  longint core_fall_ps = -1;
+  longint fabric_rise_ps = -1;
+  longint fabric_fall_ps = -1;
+
   initial begin
     wait (clocks_on);
     forever begin
       #(core_period / 2.0);
+      if (core_clk)
+        core_fall_ps = now_ps();
+      else
+        core_rise_ps = now_ps();
       core_clk = ~core_clk;
     end
   end
@@ -150,8 +168,10 @@ module weevil_tb;
     wait (clocks_on);
     #(fabric_offset_ps * 1ps);
     forever begin
+      fabric_rise_ps = now_ps();
       fabric_clk = 1'b1;
       #(fabric_period / 2.0);
+      fabric_fall_ps = now_ps();
       fabric_clk = 1'b0;
       #(fabric_period / 2.0);
       if (fabric_stretch_ps != 0) begin
@@ -1923,8 +1943,10 @@ module weevil_tb;
 
   // core reset
 
-  // llr_ready may rise at the fourth core edge after release at the earliest, so it is sampled
-  // just after each edge, and no decision is left over
+  // llr_ready rises at the fifth core edge after release, so it is sampled just after each edge,
+  // and no decision is left over
+  localparam int READY_EDGE = 5;
+
   task automatic check_after_core_release();
     fork
       begin
@@ -1933,15 +1955,18 @@ module weevil_tb;
         for (int i = 1; i <= 20; i++) begin
           @(posedge core_clk);
           #(DRIVE_DELAY);
-          if (i <= 3 && llr_ready !== 1'b0)
-            fail($sformatf("llr_ready high after core edge %0d after core_rst_n release", i));
           if (rise == 0 && llr_ready === 1'b1)
             rise = i;
           if (dec_valid !== 1'b0)
             fail($sformatf("dec_valid high after core edge %0d after core_rst_n release", i));
         end
-        if (rise > 0)
+        if (rise == READY_EDGE)
           $display("check core reset release: llr_ready rises at core edge %0d", rise);
+        else if (rise == 0)
+          fail("llr_ready still low 20 core edges after core_rst_n release");
+        else
+          fail($sformatf("llr_ready rises at core edge %0d after core_rst_n release, expected edge %0d", rise,
+                         READY_EDGE));
       end
     join_none
   endtask
@@ -2256,7 +2281,11 @@ module weevil_tb;
 
   longint assert_ps = 0;
 
+  // an assertion on a core_clk edge would race the reset synchronizer and the SRAM monitors'
+  // edge count, so it is moved off the edge
   task automatic core_reset_assert();
+    if (now_ps() % (core_period_ps() / 2) == 0)
+      #1ps;
     core_rst_n = 1'b0;
     assert_ps = now_ps();
     flush_stream();
@@ -2669,6 +2698,8 @@ module weevil_tb;
     endcase
     if (expect_queue.size() != 0)
       fail($sformatf("%0d decisions never came", expect_queue.size()));
+    -> bench_end;
+    #1ps;
     $display("test %s: %0d decisions, %0d errors", test_name, decisions, errors);
     finish_bench();
   end
