@@ -8,6 +8,7 @@ SYNTH = gatesyn tools/synth.tcl
 # layout: OpenROAD commands and Tcl
 LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS)
 layout_run = $(LAYOUT) -log $(2) $(1)
+export FLOW_HOOKS := tools/layout_hooks.tcl
 
 # pictures and other open-tool steps that need OpenROAD itself
 OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
