@@ -14,7 +14,7 @@ export FLOW_SETUP := $(WEEVIL_SETUP)
 export FLOW_BUILD := $(WEEVIL_BUILD)
 export FLOW_SDC := $(WEEVIL_LAYOUT_SDC)
 
-COMMON_SCRIPTS := $(FLOW_SETUP) flow/lib/common.tcl $(wildcard sdc/*.sdc)
+COMMON_SCRIPTS := $(FLOW_SETUP) $(FLOW_HOOKS) flow/lib/common.tcl $(wildcard sdc/*.sdc)
 FLOORPLAN_SCRIPTS := $(addprefix $(WEEVIL_FLOW)/,floorplan.tcl scan_swap.tcl power.tcl)
 PLACE_SCRIPTS := $(addprefix $(WEEVIL_FLOW)/,place.tcl scan_stitch.tcl)
 
@@ -96,8 +96,7 @@ $(WEEVIL_BUILD)/equiv/%/pass.txt: $(WEEVIL_BUILD)/%/weevil.v $(WEEVIL_RTL) $(FLO
 
 $(WEEVIL_BUILD)/place/weevil.v: $(WEEVIL_BUILD)/place/weevil.odb ;
 
-# routing: global route with repair, detailed route, then fill.
-# Routed timing is judged by sign-off's own extraction (make signoff-timing).
+# routing: global route with repair, detailed route, repair on the routed layout (flow/eco.mk), then fill
 .PHONY: route-global route final gds
 
 ROUTE_GLOBAL_SCRIPTS := $(WEEVIL_FLOW)/route_global.tcl
@@ -123,7 +122,7 @@ $(WEEVIL_BUILD)/route/weevil.odb: $(WEEVIL_BUILD)/route_global/weevil.odb $(COMM
 	@cat $(@D)/time.txt
 	@grep -E 'DRT-9910|Violations left' $(@D)/route.log || true
 
-$(WEEVIL_BUILD)/final/weevil.odb: $(WEEVIL_BUILD)/route/weevil.odb $(COMMON_SCRIPTS) $(FINAL_SCRIPTS)
+$(WEEVIL_BUILD)/final/weevil.odb: $(WEEVIL_BUILD)/eco/weevil.odb $(COMMON_SCRIPTS) $(FINAL_SCRIPTS)
 	@mkdir -p $(@D)
 	$(call measure,final,$(@D)) $(call layout_run,$(WEEVIL_FLOW)/final.tcl,$(@D)/final.log) > /dev/null \
 	  || (tail -20 $(@D)/final.log; false)
@@ -174,3 +173,5 @@ $(WEEVIL_BUILD)/b0_trial/%/b0_trial.txt: $(WEEVIL_BUILD)/%/weevil.odb scripts/b0
 	B0_TRIAL_DB=$< B0_TRIAL_OUT=$(@D) $(call layout_run,scripts/b0_trial.tcl,$(@D)/b0_trial.log) > /dev/null \
 	  || (cat $@ 2> /dev/null || tail -5 $(@D)/b0_trial.log; rm -f $@; false)
 	@cat $@
+
+include flow/eco.mk

@@ -75,13 +75,13 @@ foreach clock {core_clk fabric_clk} {
 
   lassign [statistics $flops] count low mean high skew
   lappend checks [list "$clock flop skew" [format %.1f $skew] $skew_limit [expr {$skew <= $skew_limit}]]
-  # macro clocks are meant to lead the flops by the advance, so the offset is taken from that point
+  # macro clocks are meant to lead the flops by a share of their insertion delay, so the offset is taken from that point
   if {[llength $macros]} {
-    set aim [expr {$mean - $macro_clock_advance}]
+    set aim [expr {(1.0 - $macro_clock_lead) * $mean}]
     set offset [tcl::mathfunc::max {*}[lmap value $macros {expr {abs($value - $aim)}}]]
     set early [expr {[tcl::mathfunc::min {*}$macros] - $aim}]
     set late [expr {[tcl::mathfunc::max {*}$macros] - $aim}]
-    lappend checks [list "$clock macro pins from the flop mean -$macro_clock_advance" \
+    lappend checks [list "$clock macro pins from [format %.2f [expr {1.0 - $macro_clock_lead}]] x flop mean" \
       [format "%+.1f to %+.1f" $early $late] $macro_limit [expr {$offset <= $macro_limit}]]
   }
 }

@@ -35,7 +35,19 @@ declared = re.match(r"COMPONENTS (\d+) ;", header)
 if not declared:
     sys.exit(f"placed_cells: unparsed section header: {header}")
 
+# kinds of standard cells, by master and by the names that synthesis, the tree and repair give
+KINDS = [
+    ("ties", lambda name, master: master.startswith(("TIEHI", "TIELO"))),
+    ("flops and clock gates", lambda name, master: master.startswith(("SDFH", "DFF", "ICG", "DHL", "DLL", "ASYNC"))),
+    ("clock tree", lambda name, master: name.startswith(("clkbuf_", "clkload", "clone", "macro_clock"))),
+    ("hold", lambda name, master: name.startswith("hold")),
+    ("repair", lambda name, master: re.match(r"(rebuffer|split|load_slew|max_cap|max_length|wire|input|output|"
+                                             r"gate_clone|place|remap)\d", name) is not None),
+    ("logic", lambda name, master: True),
+]
+
 counts = Counter()
+kinds = Counter()
 unplaced = 0
 statements = [line for line in body.split(";") if line.strip()]
 if len(statements) != int(declared.group(1)):
@@ -55,10 +67,14 @@ for line in statements:
         counts["macros"] += 1
     else:
         counts["standard cells"] += 1
+        name = match.group(1)
+        kinds[next(kind for kind, test in KINDS if test(name, master))] += 1
 
 for name in ("standard cells", "macros", "taps", "fill and decap"):
     print(f"{name:16s} {counts[name]:8d}")
 print(f"{'unplaced':16s} {unplaced:8d}")
+for kind, _ in KINDS:
+    print(f"  {kind:22s} {kinds[kind]:8d}")
 
 failed = unplaced > 0 or counts["standard cells"] == 0
 if arguments.target is not None and arguments.tolerance is not None:

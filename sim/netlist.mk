@@ -11,7 +11,7 @@ netlist_folder = $(notdir $(patsubst %/,%,$(dir $(NETLIST))))
 NETLIST_NAME ?= $(if $(filter weevil.v,$(notdir $(NETLIST))),$(netlist_folder),$(basename $(notdir $(NETLIST))))
 NETSIM_BUILD ?= $(or $(BUILD),build)/netsim/$(NETLIST_NAME)
 NETSIM_SETUP ?= flow/weevil/setup.tcl
-SCAN_STITCH_REPORT ?= $(or $(BUILD),build)/weevil/place/scan_chains.txt
+SCAN_STITCH_REPORT ?= $(or $(BUILD),build)/weevil/cts/scan_chains.txt
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 .PHONY: scan-shift reset-x

@@ -9,9 +9,13 @@ read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
-# macro clock pins come off their nets while the tree is built, or the builder gives them a tree of their own
+# the tree is priced on the layers that global routing gives it. Priced on the signal layers, it
+# came out up to 80 ps slower on global routes behind the clock gates, and repair there added 4,710 hold
+# buffers (run 10a).
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_min_layer-$max_signal_layer
+
+# macro clock pins come off their nets while the register tree is built
 set block [ord::get_db_block]
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
@@ -29,10 +33,6 @@ puts "macro clock pins taken off: [expr {[llength $macro_clock_pins] / 2}]"
 
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $clock_max_skew -no_gate_clones
 
-# each macro gets a clock buffer of its own beside it, fed from the net above the nearest leaf that drives
-# flops. A macro clock pin loads 25 fF, so several on one leaf slowed it by 50 ps and more. A feed one level
-# higher slowed the flops below that net instead (62 ps of skew). Only buffers are followed from the
-# macro's own clock net, so a macro never moves behind a clock gate.
 set register_cells [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [[sta::sta_to_db_pin $pin] getInst]
@@ -40,147 +40,63 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     dict set register_cells [$inst getId] 1
   }
 }
-
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-}
-
-proc register_leaves {root} {
-  global register_cells upstream
-  set leaves {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    set driver {}
-    set has_registers 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        set driver $inst
-      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-            dict set upstream [[$output getNet] getName] $net
-          }
-        }
-      } elseif {[dict exists $register_cells [$inst getId]]} {
-        set has_registers 1
-      }
-    }
-    if {$has_registers && $driver ne {}} {
-      lappend leaves $net $driver
-    }
-  }
-  return $leaves
-}
-
-set macro_roots [dict create]
-foreach {iterm root} $macro_clock_pins {
-  dict lappend macro_roots [[$iterm getInst] getName] [list $iterm $root]
-}
-
 set dbu [$block getDbUnitsPerMicron]
-set upstream [dict create]
-set macro_buffers {}
-set longest 0.0
-dict for {name pins} $macro_roots {
-  lassign [lindex $pins 0] iterm root
-  set root_name [$root getName]
-  if {![info exists leaves($root_name)]} {
-    set leaves($root_name) [register_leaves $root]
-  }
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set feed $root
-  set best_distance inf
-  foreach {net driver} $leaves($root_name) {
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set feed [input_net $driver]
-    }
-  }
-  set loads {}
-  foreach entry $pins {
-    set iterm [lindex $entry 0]
-    $iterm connect $feed
-    lappend loads [sta::db_to_sta_pin $iterm]
-  }
-  insert_buffer -buffer_cell $clock_buffer -load_pins $loads -buffer_name macro_clock \
-    -net_name macro_clock -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-  lappend macro_buffers [$iterm getNet]
-  if {$best_distance ne "inf"} {
-    set longest [expr {max($longest, $best_distance / double($dbu))}]
+
+# The macros get a tree of their own from the clock root, so that they load no net of the register
+# tree. Climbing the register tree with their buffers raised flop skew from 37.9 to 49.6 ps (run 07).
+# The macro tree comes out well ahead of the flops, which gives the macro inputs their 50 ps of hold,
+# and a buffer at its head takes it back towards the advance where it leads by more.
+set root_net [[$block findBTerm core_clk] getNet]
+set macro_net [odb::dbNet_create $block macro_clock_root]
+$macro_net setSigType CLOCK
+foreach {iterm old} $macro_clock_pins {
+  $iterm connect $macro_net
+}
+set root_driver [[lindex [$root_net getITerms] 0] getInst]
+lassign [$root_driver getLocation] root_x root_y
+set head [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] macro_clock_head]
+$head setLocation $root_x [expr {$root_y + round(2 * $row_height * $dbu)}]
+$head setPlacementStatus PLACED
+[$head findITerm A] connect $root_net
+[$head findITerm Y] connect $macro_net
+clock_tree_synthesis -clk_nets [$macro_net getName] -buf_list $clock_buffer -root_buf $clock_buffer \
+  -max_skew $macro_clock_skew
+
+set flop_clock_pins {}
+set macro_clock_sinks {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[dict exists $register_cells [$inst getId]]} {
+    lappend flop_clock_pins $pin
+  } else {
+    lappend macro_clock_sinks $pin
   }
 }
-puts [format "macros with their own clock buffer: %d, farthest %.1f um from the nearest register leaf" \
-  [dict size $macro_roots] $longest]
-
-# macro inputs need 50 ps of hold, so each macro buffer climbs its branch until the macro clock leads the
-# late flop mean by the advance, and steps back where it overshoots. The shift is
-# measured at the slow corner and comes out about two thirds as large at the fast one.
-proc late_arrival {iterm} {
-  get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
-}
-
-proc buffer_input {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      foreach input [[$iterm getInst] getITerms] {
-        if {[$input isInputSignal]} {
-          return $input
-        }
-      }
-    }
+proc mean_late_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
+  expr {$total / [llength $pins]}
 }
 
 set_propagated_clock [all_clocks]
-for {set pass 0} {$pass < $macro_clock_passes} {incr pass} {
+for {set step 0} {$step <= $macro_clock_steps} {incr step} {
   estimate_parasitics -placement
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[dict exists $register_cells [[$iterm getInst] getId]]} {
-      set total [expr {$total + [late_arrival $iterm]}]
-      incr count
-    }
+  set flop_mean [mean_late_arrival $flop_clock_pins]
+  set lead [expr {$flop_mean - [mean_late_arrival $macro_clock_sinks]}]
+  set aim [expr {$macro_clock_lead * $flop_mean}]
+  puts [format "macro clock step %d: macros lead the flops by %.1f ps, aim %.1f ps" $step $lead $aim]
+  if {$lead < $aim + $macro_clock_tolerance || $step == $macro_clock_steps} {
+    break
   }
-  set target [expr {$total / $count - $macro_clock_advance}]
-
-  set moved 0
-  foreach clock_net $macro_buffers {
-    set late 0.0
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set late [expr {max($late, [late_arrival $iterm])}]
-      }
-    }
-    set input [buffer_input $clock_net]
-    set feed [$input getNet]
-    set key [$clock_net getName]
-    set next {}
-    if {$late > $target + 8 && [dict exists $upstream [$feed getName]]} {
-      set next [dict get $upstream [$feed getName]]
-      lappend below($key) $feed
-    } elseif {$late < $target - 25 && [info exists below($key)] && [llength $below($key)]} {
-      set next [lindex $below($key) end]
-      set below($key) [lrange $below($key) 0 end-1]
-    }
-    if {$next ne {} && $pass < $macro_clock_passes - 1} {
-      $input disconnect
-      $input connect $next
-      incr moved
-    }
-  }
-  puts [format "macro clock pass %d: target %.1f ps, %d buffers moved" $pass $target $moved]
+  insert_buffer -buffer_cell $clock_buffer -net [[$head findITerm Y] getNet] -buffer_name macro_clock_delay \
+    -net_name macro_clock_delay -location [list [expr {$root_x / double($dbu) + 2.0 * $step}] [expr {$root_y / double($dbu) + 4 * $row_height}]]
 }
+
+# chains follow the clock leaves now that the tree stands, so that a Q to SI step has skew only where it
+# changes leaf. Stitched by location alone, 4,906 of 13,116 such steps needed hold buffers (run 08c).
+source $flow_dir/scan_restitch.tcl
 
 # port budgets now count from the mean register arrival, so the constraints are read again
 set ::clock_tree_built 1
@@ -194,7 +110,7 @@ repair_timing -setup
 repair_design
 
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 
 detailed_placement

@@ -4,12 +4,15 @@ source $flow_dir/../lib/common.tcl
 set_thread_count $route_threads
 
 read_corner_libraries
-read_db $::env(FLOW_BUILD)/route/$design.odb
+read_db $::env(FLOW_BUILD)/eco/$design.odb
 set reports $::env(FLOW_BUILD)/final
 file mkdir $reports
 set block [ord::get_db_block]
 
-# fill after routing, since fill cells carry no signal pins
+# fill after routing, since fill cells carry no signal pins, and in the B0 strip too
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $fill_masters
 global_connect
 check_placement -verbose

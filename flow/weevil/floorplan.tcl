@@ -144,7 +144,8 @@ proc place_block_macro {inst x y orient} {
 # bands
 set engine_x0 [expr {$x0 + $band_west}]
 set lanes_x0 [expr {$engine_x0 + $band_engine}]
-set strip_x0 [expr {$x1 - $band_strip}]
+set b0_x1 [expr {$x1 - $b0_strip}]
+set strip_x0 [expr {$b0_x1 - $band_strip}]
 
 # west band: generator store in one column on the south side, pins east
 lassign $size(gen) width height
@@ -297,5 +298,59 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source $flow_dir/power.tcl
+
+# B0 gives up the east strip, so A0 keeps it and the B0 endcap sites clear of cells. The blockages
+# leave out the taps and endcaps, which the placement check would fail under a blockage.
+set endcap_width [expr {[[[ord::get_db] findMaster $tap_master] getWidth] / double($dbu)}]
+set blocked_x0 [expr {$b0_x1 - $endcap_width}]
+set taps_by_row [dict create]
+foreach inst [$block getInsts] {
+  set tap [$inst getBBox]
+  if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
+      && [$tap xMax] > round($blocked_x0 * $dbu)} {
+    dict lappend taps_by_row [$tap yMin] [list [$tap xMin] [$tap xMax]]
+  }
+}
+set blockages 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set bottom [$box yMin]
+  set top [$box yMax]
+  set from [expr {max(round($blocked_x0 * $dbu), [$box xMin])}]
+  set to [$box xMax]
+  if {$from >= $to} {
+    continue
+  }
+  set taken [expr {[dict exists $taps_by_row $bottom] ? [dict get $taps_by_row $bottom] : {}}]
+  foreach span [lsort -integer -index 0 $taken] {
+    lassign $span left right
+    if {$left > $from} {
+      create_blockage -region [list [expr {$from / double($dbu)}] [expr {$bottom / double($dbu)}] \
+        [expr {$left / double($dbu)}] [expr {$top / double($dbu)}]]
+      incr blockages
+    }
+    set from [expr {max($from, $right)}]
+  }
+  if {$from < $to} {
+    create_blockage -region [list [expr {$from / double($dbu)}] [expr {$bottom / double($dbu)}] \
+      [expr {$to / double($dbu)}] [expr {$top / double($dbu)}]]
+    incr blockages
+  }
+}
+puts "blockages over the B0 strip: $blockages"
+
+# the decision egress stays beside the east pins, west of the B0 edge
+set egress [odb::dbRegion_create $block egress]
+$egress setRegionType INCLUSIVE
+odb::dbBox_create $egress [expr {round(($blocked_x0 - $egress_region_width) * $dbu)}] \
+  [expr {round(($centre_y - $half - $egress_region_margin) * $dbu)}] [expr {round($blocked_x0 * $dbu)}] \
+  [expr {round(($centre_y + $half + $egress_region_margin) * $dbu)}]
+set group [odb::dbGroup_create $egress egress]
+foreach inst [$block getInsts] {
+  if {[string match u_front.u_egress.* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+puts "egress cells in their region: [llength [$group getInsts]]"
 
 save_stage floorplan

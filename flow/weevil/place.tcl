@@ -19,10 +19,12 @@ read_sdc $::env(FLOW_SDC)
 
 global_placement -incremental -density $place_density -timing_driven -routability_driven
 
-# drop the light pin channels before repair and legalization, which may fill them.
-# Taps under a blockage would also fail the placement check.
+# drop the light pin channels before repair and legalization, which may fill them. The blockages
+# over the B0 strip stay to the end of routing.
 foreach blockage [[ord::get_db_block] getBlockages] {
-  odb::dbBlockage_destroy $blockage
+  if {[$blockage getMaxDensity] == $pin_channel_density} {
+    odb::dbBlockage_destroy $blockage
+  }
 }
 
 estimate_parasitics -placement
@@ -36,6 +38,49 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     $net setDoNotTouch 1
   }
 }
+# Mask pins tied high share a tie cell in groups along the pin edge. Repair would give each of the
+# 1,600 pins a tie of its own in the pin channels, where hold buffers go.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set groups 0
+set ties [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+  expr {[string match TIEHI* [[$inst getMaster] getName]] ? $inst : ""}
+}] ?*]
+foreach inst $ties {
+  set tie_master [$inst getMaster]
+  set pins_by_macro [dict create]
+  foreach iterm [[[$inst findITerm H] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[[$load getMaster] getName] in $macro_masters} {
+      lassign [$iterm getAvgXY] found x y
+      dict lappend pins_by_macro [$load getName] [list $y $x $iterm]
+    }
+  }
+  dict for {macro pins} $pins_by_macro {
+    set box [[$block findInst $macro] getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pins [lsort -integer -index 0 $pins]
+    for {set first 0} {$first < [llength $pins]} {incr first $tie_group_size} {
+      set group [lrange $pins $first [expr {$first + $tie_group_size - 1}]]
+      set y [lindex $group [expr {[llength $group] / 2}] 0]
+      set x [lindex $group 0 1]
+      set x [expr {$x < $centre ? $x - round($tie_offset * $dbu) : $x + round($tie_offset * $dbu)}]
+      set tie [odb::dbInst_create $block $tie_master "mask_tie_$groups"]
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "mask_tie_$groups"]
+      [$tie findITerm H] connect $net
+      foreach pin $group {
+        [lindex $pin 2] disconnect
+        [lindex $pin 2] connect $net
+      }
+      $net setDoNotTouch 1
+      incr groups
+    }
+  }
+}
+puts "mask tie cells: $groups"
+
 repair_design
 detailed_placement
 improve_placement

@@ -27,14 +27,18 @@ write_slack_report $reports/slack_first.txt
 # repair on global-route parasitics, each round legalized and its moved nets routed again
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
-repair_design
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+
+# Setup and hold repair resize cells, which left two slew misses to sign-off (run 10a). Sign-off
+# read one slew 3.4% over the limit that the global-route estimate had met (run 10b), hence the margin.
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt

@@ -23,7 +23,7 @@ set macro_masters {fakeram_256x64 fakeram7_64x256 fakeregfile_64x64 fakeregfile_
 set threads 8
 
 # die and core, in um
-set die_width 280.8
+set die_width 276.48
 set die_height 201.42
 set core_margin 2.16
 
@@ -33,6 +33,11 @@ set band_engine 56.0
 set engine_channel 7.02
 set dispatch_channel 24.3
 set band_strip 20.0
+# the east strip that B0 gives up, kept clear of cells in A0
+set b0_strip 14.472
+# region of the decision egress, west of the B0 edge and around the east pins
+set egress_region_width 12.0
+set egress_region_margin 10.0
 
 # macro keep-out for rows, and the wider channel kept light at each pin edge
 set macro_halo 1.08
@@ -68,6 +73,9 @@ set tap_distance 25
 
 # placement
 set place_density 0.60
+# mask pins tied high, and a tie cell for each group of them, this far outside the pin edge
+set tie_group_size 16
+set tie_offset 1.5
 
 # scan
 set scan_chains 32
@@ -86,14 +94,19 @@ set timing_corners {slow SS fast FF}
 set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 40
+# sign-off read hold 4.4 ps worse than the global-route estimate at FF (run 08c)
 set hold_margin 5
+# options of hold repair beyond OpenROAD's, which the layout tool's hooks may set
+set hold_repair_options {}
 set clock_skew_limit 60
 
-# macros are clocked ahead of the flops to give their inputs hold without buffers.
-# Setup into and out of the macros is held by timing repair, so the offset limit only
-# catches a macro clock that strays far from its target.
-set macro_clock_advance 30
-set macro_clock_passes 4
+# Macros are clocked ahead of the flops to give their inputs hold without buffers. The macro branch
+# shares only the root with the register tree, so its lead is a share of the insertion delay at every
+# corner, about 90 ps at SS and 55 at FF. Setup into and out of the macros is held by timing repair.
+set macro_clock_lead 0.25
+set macro_clock_tolerance 9
+set macro_clock_steps 6
+set macro_clock_skew 15
 set macro_offset_limit 60
 
 # routing
@@ -103,10 +116,13 @@ set clock_min_layer M4
 # table's two macro columns, which every east-west net of the lane band must cross.
 set route_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 set congestion_iterations 60
+# share of each slew limit that repair on global routes keeps in hand, in percent
+set slew_margin 5
 set route_threads 10
-# repair on the routed design, in ps
+# repair on the routed design, in ps. With both corners in one session the ECO reads setup at SS
+# about 3.5 ps better than sign-off (run 08c).
 set eco_hold_margin 5
-set eco_setup_margin 0
+set eco_setup_margin 5
 
 # fill in every Vt, since a row segment between SLVT cells needs SLVT fill
 set fill_masters {}
@@ -118,8 +134,13 @@ foreach vt $vt_list {
 
 # placed count and pin order checks
 set placed_cell_target 82000
-# the cells that hold repair adds after the clock tree are an open item, so the ceiling sits 10% above the target
-set placed_cell_limit 90200
+# the ceiling sits 5% above the planned count
+set placed_cell_limit 86100
 set pin_order_file flow/weevil/pin_order.txt
 # the B0 outline moves the east edge, so east pins keep their order but not their place
 set pin_moving_edges {east}
+
+# the layout tool's own settings
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
