@@ -10,7 +10,7 @@ KLAYOUT_PYTHON ?= python3
 -include scripts/checks.mk
 -include sim/netlist.mk
 
-.PHONY: cases check-cases lint bench early check-place check-final signoff-timing bench-four-state ci signoff
+.PHONY: cases check-cases lint bench early check-place check-final signoff-timing bench-four-state ci ci-function ci-layout signoff
 
 # test vectors from the reference model
 cases:
@@ -44,16 +44,25 @@ check-final: $(BUILD)/weevil/final/weevil.odb
 
 # routed timing and limits on sign-off's own extraction, between layouts
 signoff-timing: $(BUILD)/weevil/final/weevil.gds
-	signoff run signoff/weevil.toml --only slack,electrical --out $(BUILD)/signoff/timing
+	signoff run signoff/weevil.toml -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff/timing
 
-ci: check-cases bench-four-state
-	signoff run signoff/weevil.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) place check-place check-scripts
-	signoff run signoff/weevil.toml --early $(BUILD)/weevil/place/weevil.def --out $(BUILD)/signoff/early
-	$(MAKE) final check-final gds signoff-timing
-	$(MAKE) check-targets DEF=$(BUILD)/weevil/final/weevil.def
-	$(MAKE) equiv-synth equiv-final
-	$(MAKE) scan-shift reset-x NETLIST=$(BUILD)/weevil/final/weevil.v
+# The function checks and the layout run side by side. The layout takes 8 threads (10 in detailed
+# routing) and the sign-off runs beside it 4 cores each, so the 15 cores stay busy.
+SIGNOFF_CORES ?= 4
+
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function: check-cases bench-four-state
+	signoff run signoff/weevil.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+ci-layout:
+	$(MAKE) -j1 place check-place check-scripts
+	signoff run signoff/weevil.toml -j $(SIGNOFF_CORES) --early $(BUILD)/weevil/place/weevil.def --out $(BUILD)/signoff/early
+	$(MAKE) -j1 final check-final gds signoff-timing
+	$(MAKE) -j1 check-targets DEF=$(BUILD)/weevil/final/weevil.def
+	$(MAKE) -j1 equiv-synth equiv-final
+	$(MAKE) -j1 scan-shift reset-x NETLIST=$(BUILD)/weevil/final/weevil.v
 
 # every stage to GDS, the whole sign-off, then the project's own checks, each run to its end
 signoff: gds
