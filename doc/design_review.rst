@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against the requirements by working concrete cases through it: frames in ordinary operation, limits, errors and mode changes, and the budgets recomputed from the figures of the plan. Each row below is a fault that a case showed, with its fix and the test or run that covers it. Rows R1 to R12 come from the first pass over the plan and S1 to S5 from a second pass.
+The plan was checked against the requirements by working concrete cases through it: frames in ordinary operation, limits, errors and mode changes, and the budgets recomputed from the figures of the plan. Each row below is a fault that a case showed, with its fix and the test or run that covers it. Rows R1 to R12 come from the first pass over the plan, S1 to S5 from a second pass, and T1 to T5 from a pass over the plan for B0 and the hand-off, read against run 08c.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,28 @@ The plan was checked against the requirements by working concrete cases through 
      - high
      - The last round of a frame also deals the next frame's first entries, with a frame bit per lane. The workload measures over a multiple of ``LANES`` frames and prints the unrounded average.
      - bench run workload (``FIGURE cycles_per_frame``) and the sign-off goal
+   * - T1
+     - B0 cuts a 14.904 um strip off the east side of the run 08c placement, which holds about 9,000 to 10,000 cells. Pushed west, they fill the lane region east of the pattern-table column to about 74% and overflow the 20 um beside the new edge.
+     - high
+     - A0 keeps the strip and the B0 endcap sites free of standard cells by placement blockages between its taps, and lays out the lane band and the east band against the B0 edge. The decision egress is held in a region west of the B0 edge beside the east pins.
+     - the floorplan check on every A0 stage (cells reaching the B0 strip, utilization by band), and the B0 trial at placement in the run records
+   * - T2
+     - Liberty views written from an SDC with ``set_driving_cell`` count the clock port's driver into every arc and hide about 23 ps of hold at the chip.
+     - medium
+     - Each corner's view is written in a session of its own from a copy of the mode's SDC without ``set_driving_cell``. The view check compares the FF clock-to-output of ``dec_valid`` with the block's own FF timing.
+     - the hand-off view check, built with the hand-off views
+   * - T3
+     - The floorplan check derives its pin and macro rules from the die size, so every B0 layout fails it.
+     - medium
+     - B0 is checked against A0's coordinates, with the east pins moved by the strip, never against rules derived from the B0 die.
+     - the B0 floorplan check, which must fail on a B0 layout with one north pin moved
+   * - T4
+     - New endcaps at the B0 edge overlap the cells that straddle it, about 400 at A0's density.
+     - medium
+     - Every cell whose box reaches the new endcap sites counts as a strip cell. A0 keeps those sites clear, and check_placement runs after the B0 legalization.
+     - the A0 floorplan check (no standard cell reaches the B0 strip or its endcap sites), and check_placement in the B0 ECO
+   * - T5
+     - The sign-off cannot read the router's database, so a B0 ``[frozen]`` start given as that database cannot be compared.
+     - low
+     - The ``[frozen]`` start of B0 is the A0 DEF written beside the final database.
+     - sign-off's frozen check on B0

@@ -94,6 +94,6 @@ Run 08b (commit 01e8bb4) passed 26 checks and failed two. ``ahb_htrans[0]`` is n
 
 Run 08c (commit 37bcf3d) keeps the nets between the signal ports and their buffers from repair. Global routing then missed its own setup estimate by 7.43 ps on one endpoint, the decision clock gate's enable from ``dec_ready``, which repair can no longer buffer at the port. The global-route repair of run 08c also put a clock inverter (``CKINVDCx20``) on a net of chain 13, which both scan traces took for a break until they learned the cell.
 
-The flow's own estimate of routed hold, from laypnr's extraction, read about 20 ps worse than sign-off's on the same layout (-21.9 ps at FF against +3.3 ps), and OpenROAD crashed when reading the routed DEF with its parasitics. The flow therefore keeps no routed timing report, and ``make signoff-timing`` runs sign-off's slack and electrical checks between layouts. No repair after routing was needed on run 08a.
+The flow's own estimate of routed hold, from the router's extraction, read about 20 ps worse than sign-off's on the same layout (-21.9 ps at FF against +3.3 ps), and OpenROAD crashed when reading the routed DEF with its parasitics. The flow therefore keeps no routed timing report, and ``make signoff-timing`` runs sign-off's slack and electrical checks between layouts. No repair after routing was needed on run 08a.
 
 Run 08c gave SIGNOFF PASS, 28 checks passed in 2,566 s (``runs/signoff_08c.txt``, figures recorded in ``runs/signoff.csv``). Its setup WNS at SS is +7.5 ps on that same path from ``dec_ready``, hold at FF +3.9 ps, shift mode +577 ps setup at SS, and static drop 1.72% on VDD and 1.59% on VSS. The project's own checks still list three misses: the placed count of 91,069 (limit 90,200), the clock report's flop skew (65.2 ps at SS, 64.6 ps at FF, limit 60 ps) and the placement and global-route estimates on the ``dec_ready`` and ``dec_data[20]`` paths. Not run on run 08c: a second seed of the mutant draw, and any repair on the routed database, which timing did not need.
