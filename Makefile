@@ -8,6 +8,7 @@ KLAYOUT_PYTHON ?= python3
 -include tools/tools.mk
 -include flow/weevil.mk
 -include scripts/checks.mk
+-include scripts/b0_checks.mk
 -include sim/netlist.mk
 
 .PHONY: cases check-cases lint bench early check-place check-final signoff-timing bench-four-state ci ci-function ci-layout signoff
@@ -65,10 +66,14 @@ ci-layout:
 	$(MAKE) -j1 scan-shift reset-x NETLIST=$(BUILD)/weevil/final/weevil.v
 
 # every stage to GDS, the whole sign-off, then the project's own checks, each run to its end
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: gds
-	signoff run signoff/weevil.toml --out $(BUILD)/signoff/weevil
-	$(MAKE) -k check-final check-targets check-scripts cts equiv-final scan-shift reset-x \
-	  DEF=$(BUILD)/weevil/final/weevil.def NETLIST=$(BUILD)/weevil/final/weevil.v
+	signoff run signoff/weevil.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/weevil; verdict=$$?; \
+	$(MAKE) -k check-final check-targets check-scripts cts routed-timing equiv-final scan-shift reset-x \
+	  DEF=$(BUILD)/weevil/final/weevil.def NETLIST=$(BUILD)/weevil/final/weevil.v; checks=$$?; \
+	test $$verdict -eq 0 -a $$checks -eq 0
 
 # the bench in the four-state simulator, and from random start states
 bench-four-state:

@@ -95,7 +95,7 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def read_def(path, lef_vias):
+def read_def(path, lef_vias, wanted=("VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS")):
     design = {"components": {}, "pins": {}, "nets": {}, "m7_blockages": [], "m7_shapes": [],
               "tracks_m7": None, "vias": dict(lef_vias), "layers_used": set()}
     sections = defaultdict(list)
@@ -115,7 +115,7 @@ def read_def(path, lef_vias):
             section = words[0]
         elif words[0] == "END" and len(words) > 1 and words[1] == section:
             section = None
-        elif section is not None:
+        elif section in wanted:
             sections[section].append(line)
 
     dbu = design["dbu"]
@@ -256,6 +256,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--setup", required=True)
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
+    parser.add_argument("--reference", help="A0 DEF that a B0 DEF is held to, in place of the rules taken from its die")
+    parser.add_argument("--moved-macro", action="append", default=[], help="macro that B0 may move off its A0 place")
     arguments = parser.parse_args()
 
     setup = read_setup(arguments.setup)
@@ -270,6 +272,11 @@ def main():
         read_lef(path, cells, vias)
     design = read_def(arguments.def_path, vias)
     report = Report()
+    reference = None
+    if arguments.reference:
+        if not setup.get("b0_strip"):
+            sys.exit(f"check_floorplan: b0_strip is not set in {arguments.setup}")
+        reference = read_def(arguments.reference, {}, wanted=("COMPONENTS", "PINS"))
 
     die_width = design["die"][2] - design["die"][0]
     die_height = design["die"][3] - design["die"][1]
@@ -283,7 +290,22 @@ def main():
     strip = setup["band_strip"]
     print(f"die {die_width:.2f} x {die_height:.2f} um, core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
 
+    # B0 has given up the strip, so its die is A0's less the strip and the check's bands end at its own core edge
+    b0_strip = setup.get("b0_strip", 0.0)
+    cut = b0_strip
+    if reference:
+        cut = 0.0
+        a0_die = reference["die"]
+        print(f"reference {arguments.reference}, die {a0_die[2] - a0_die[0]:.2f} x {a0_die[3] - a0_die[1]:.2f} um, "
+              f"strip {b0_strip:g} um")
+        expected = (a0_die[0], a0_die[1], a0_die[2] - b0_strip, a0_die[3])
+        offset = max(abs(have - want) for have, want in zip(design["die"], expected))
+        report.figure("die off A0's less the strip (um)", f"{offset:.3f}", offset < 5e-4, "0")
+
     # macros
+    tap_width = cells[setup["tap_master"]]["size"][0] if setup.get("tap_master") in cells else 0.0
+    strip_edge = core[2] - cut - tap_width if b0_strip else core[2]
+    strip_cells = 0
     macros = []
     cell_area = defaultdict(float)
     cell_total = 0.0
@@ -305,7 +327,14 @@ def main():
         area = width * height
         cell_total += area
         cell_area[component["x"] + width / 2] += area
+        if master["class"] != "CORE WELLTAP":
+            if component["x"] + width > strip_edge + 1e-6:
+                strip_cells += 1
     report.figure("unplaced instances", unplaced, unplaced == 0, "0")
+    if b0_strip:
+        area = "the endcap column" if reference else "the B0 strip"
+        report.figure(f"standard cells reaching {area} east of {strip_edge:.3f} um", strip_cells,
+                      strip_cells == 0, "0")
 
     wrong_orient = [name for name, component, _, _ in macros if component["orient"] not in ORIENTATIONS]
     report.figure("macros", len(macros), len(macros) > 0)
@@ -317,8 +346,12 @@ def main():
         if abs(dx - round(dx)) > 1e-3 or abs(dy - round(dy)) > 1e-3:
             off_grid.append(name)
     report.figure("macros off the placement grid", len(off_grid), not off_grid, "0")
-    east_gap = min((die_width - (component["x"] + width) for _, component, width, _ in macros), default=die_width)
-    report.figure("least distance macro to east edge (um)", f"{east_gap:.2f}", east_gap >= strip - 1e-6, f">= {strip:g}")
+    if reference:
+        check_macro_places(macros, reference, cells, arguments.moved_macro, report)
+    else:
+        east_gap = min((die_width - (component["x"] + width) for _, component, width, _ in macros), default=die_width)
+        report.figure("least distance macro to east edge (um)", f"{east_gap:.2f}", east_gap >= strip - 1e-6,
+                      f">= {strip:g}")
     outside = [name for name, component, width, height in macros
                if component["x"] < core[0] - 1e-6 or component["y"] < core[1] - 1e-6
                or component["x"] + width > core[2] + 1e-6 or component["y"] + height > core[3] + 1e-6]
@@ -334,8 +367,9 @@ def main():
                   f"<= {100 * setup.get('utilization_limit', 0.70):.0f}%")
     west = core[0] + setup["band_west"]
     engine = west + setup["band_engine"]
-    lanes = core[2] - strip
-    bands = [("west", core[0], west), ("engine", west, engine), ("lanes", engine, lanes), ("east strip", lanes, core[2])]
+    lanes = core[2] - cut - strip
+    bands = [("west", core[0], west), ("engine", west, engine), ("lanes", engine, lanes),
+             ("east strip", lanes, core[2] - cut)]
     for label, left, right in bands:
         box = (left, core[1], right, core[3])
         band_free = (right - left) * (core[3] - core[1]) - union_area([clip(k, box) for k in keepouts])
@@ -369,10 +403,13 @@ def main():
     report.figure("pins on the wrong side", len(wrong_side), not wrong_side, "0")
     for name in wrong_side[:10]:
         print(f"        {name}")
-    report.figure(f"north and south pins within {clearance:g} um of east", len(near_east), not near_east, "0")
-    clock = design["pins"].get("core_clk", {})
-    offset = abs(clock.get("x", -1e9) - die_width / 2)
-    report.figure("core_clk from the north centre (um)", f"{offset:.2f}", offset <= 1.0, "<= 1")
+    if reference:
+        check_pin_places(design, reference, b0_strip, report)
+    else:
+        report.figure(f"north and south pins within {clearance:g} um of east", len(near_east), not near_east, "0")
+        clock = design["pins"].get("core_clk", {})
+        offset = abs(clock.get("x", -1e9) - die_width / 2)
+        report.figure("core_clk from the north centre (um)", f"{offset:.2f}", offset <= 1.0, "<= 1")
 
     # layers
     top = setup["max_signal_layer"]
@@ -386,6 +423,7 @@ def main():
     # M7 tracks kept for the chip
     start, count, step = design["tracks_m7"]
     tracks = [(start + i * step) / design["dbu"] for i in range(count)]
+    tracks = [x for x in tracks if design["die"][0] <= x <= design["die"][2]]
     half_width = 0.016
 
     # shapes merged into x spans, because a routed design has too many to scan for each track
@@ -422,6 +460,61 @@ def main():
         return 1
     print("PASS")
     return 0
+
+
+def check_macro_places(macros, reference, cells, listed, report):
+    """Macros of B0 where A0 has them, apart from those that may move."""
+    a0_macros = {name: component for name, component in reference["components"].items()
+                 if cells.get(component["master"], {}).get("class", "").startswith("BLOCK")}
+    b0_macros = {name: component for name, component, _, _ in macros}
+    unmatched = sorted(set(a0_macros) ^ set(b0_macros))
+    report.figure("macros of A0 missing or new", len(unmatched), not unmatched, "0")
+    for name in unmatched[:10]:
+        print(f"        {name}")
+    unknown = sorted(set(listed) - set(a0_macros))
+    report.figure("listed macros that A0 does not have", len(unknown), not unknown, "0")
+    moved = []
+    for name, b0 in b0_macros.items():
+        a0 = a0_macros.get(name)
+        if a0 is None or name in listed:
+            continue
+        if abs(b0["x"] - a0["x"]) > 5e-4 or abs(b0["y"] - a0["y"]) > 5e-4 or b0["orient"] != a0["orient"]:
+            moved.append(f"{name} at {b0['x']:.3f} {b0['y']:.3f} {b0['orient']}, "
+                         f"A0 {a0['x']:.3f} {a0['y']:.3f} {a0['orient']}")
+    report.figure("macros off their A0 place, not listed", len(moved), not moved, "0")
+    for line in moved[:10]:
+        print(f"        {line}")
+
+
+def check_pin_places(design, reference, strip, report):
+    """Signal pins of B0 where A0 has them, the east pins moved west by the strip."""
+    a0_width = reference["die"][2]
+    wanted = {}
+    for name, pin in reference["pins"].items():
+        if pin["special"] or "x" not in pin:
+            continue
+        shift = strip if abs(pin["x"] - a0_width) < 0.5 else 0.0
+        wanted[name] = (pin["x"] - shift, pin["y"], pin["layers"])
+    found = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
+    unmatched = sorted(set(wanted) ^ set(found))
+    report.figure("signal pins of A0 missing or new", len(unmatched), not unmatched, "0")
+    for name in unmatched[:10]:
+        print(f"        {name}")
+    off = []
+    for name, (x, y, layers) in wanted.items():
+        pin = found.get(name)
+        if pin is None:
+            continue
+        if "x" not in pin or abs(pin["x"] - x) > 5e-4 or abs(pin["y"] - y) > 5e-4 or pin["layers"] != layers:
+            where = f"{pin['x']:.3f} {pin['y']:.3f}" if "x" in pin else "unplaced"
+            off.append(f"{name} at {where} {' '.join(pin['layers'])}, wanted {x:.3f} {y:.3f} {' '.join(layers)}")
+    report.figure("pins off their A0 place, east by the strip", len(off), not off, "0")
+    for line in off[:10]:
+        print(f"        {line}")
+    clock = found.get("core_clk", {})
+    a0_clock = wanted.get("core_clk", (1e9, 1e9, []))
+    offset = math.hypot(clock.get("x", -1e9) - a0_clock[0], clock.get("y", -1e9) - a0_clock[1])
+    report.figure("core_clk from its A0 place (um)", f"{offset:.3f}", offset < 5e-4, "0")
 
 
 def check_chains(design, cells, setup, report):

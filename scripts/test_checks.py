@@ -10,6 +10,8 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
+from check_floorplan import read_lef, read_setup
+
 PYTHON = sys.executable
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 TIMEOUT = 120
@@ -82,6 +84,12 @@ class Design:
         self.lines[start] = f"COMPONENTS {count} ;\n"
         self.lines[end:end] = lines
 
+    def remove_components(self, test):
+        start, end = self.section("COMPONENTS")
+        kept = [line for line in self.lines[start + 1:end] if not test(line)]
+        self.lines[start + 1:end] = kept
+        self.lines[start] = f"COMPONENTS {len(kept)} ;\n"
+
     def write(self, path):
         with open(path, "w") as out:
             out.writelines(self.lines)
@@ -135,6 +143,11 @@ def build_cases(arguments, folder):
         design.lines[index] = re.sub(r" (N|FN) ;$", " S ;", design.lines[index])
     add("floorplan", "a macro in R180", floorplan(def_copy("macro_orient", rotate_macro)),
         r"^MISS\s+macros not in R0 or MY")
+
+    def cell_in_strip(design):
+        design.add_components([f"    - check_strip_buffer BUFx2_ASAP7_75t_R + PLACED ( {die[2] - 8000} {die[3] // 2} ) N ;\n"])
+    add("floorplan", "a buffer in the B0 strip", floorplan(def_copy("b0_strip", cell_in_strip)),
+        r"^MISS\s+standard cells reaching the B0 strip")
 
     def drop_blockages(design):
         start, end = design.section("BLOCKAGES")
@@ -273,6 +286,140 @@ def build_cases(arguments, folder):
         design.lines[design.head_line(r"^DIEAREA ")] = f"DIEAREA ( {die[0]} {die[1]} ) ( {die[2] + 20000} {die[3]} ) ;\n"
     add("pin order", "die 20 um wider, east pins moved", order(def_copy("east_moved", wider_die)), None)
 
+    # B0, cut from the placed design, against the placed design as its A0
+    values = read_setup(setup)
+    dbu = base.value(r"^UNITS DISTANCE MICRONS (\d+) ;")[0]
+    strip = round(values["b0_strip"] * dbu)
+    site = round(values["site_width"] * dbu)
+    margin = round(values["core_margin"] * dbu)
+    edge = die[2] - strip
+    core_edge = margin + (edge - 2 * margin) // site * site
+    tap_lef = read_lef(f"{values['lef_dir']}/asap7sc7p5t_28_R_1x_220121a.lef", {}, {})
+    endcap_x = core_edge - round(tap_lef[values["tap_master"]]["size"][0] * dbu)
+    netlist = os.path.join(os.path.dirname(arguments.def_path), "weevil.v")
+    stitch = os.path.join(os.path.dirname(arguments.def_path), "scan_chains.txt")
+    for path in (netlist, stitch):
+        if not os.path.isfile(path):
+            raise CaseError(f"no {path} beside the placed DEF")
+
+    def placed_x(line):
+        match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) ", line)
+        return int(match.group(1)) if match else None
+
+    def cut_die(design, trim_supply=True):
+        design.lines[design.head_line(r"^DIEAREA ")] = f"DIEAREA ( {die[0]} {die[1]} ) ( {edge} {die[3]} ) ;\n"
+        for name in design.signal_pins():
+            x, y = design.pin_location(name)
+            if x > die[2] - 1000:
+                design.move_pin(name, x - strip, y)
+        design.remove_components(lambda line: " TAPCELL_" in line and placed_x(line) > endcap_x)
+        if not trim_supply:
+            return
+        start, end = design.section("PINS")
+        index = start + 1
+        while index < end:
+            if not re.match(r"^\s*- \S+ \+ NET \S+ \+ SPECIAL ", design.lines[index]):
+                index += 1
+                continue
+            last = next(i for i in range(index, end) if design.lines[i].rstrip().endswith(";"))
+            origin = re.search(r"\+ FIXED \( (-?\d+) (-?\d+) \) N ;", design.lines[last])
+            if not origin:
+                raise CaseError(f"supply pin at line {index} has no FIXED place in N")
+            shapes = [i for i in range(index, last) if re.search(r"\+ LAYER \S+ \( (-?\d+) ", design.lines[i])
+                      and int(re.search(r"\( (-?\d+) ", design.lines[i]).group(1)) + int(origin.group(1)) >= edge]
+            for i in reversed(shapes):
+                del design.lines[i]
+            end -= len(shapes)
+            index = last + 1 - len(shapes)
+
+    def cut(*edits, trim_supply=True):
+        def edit(design):
+            cut_die(design, trim_supply)
+            for change in edits:
+                change(design)
+        return edit
+
+    def reference_floorplan(definition):
+        return floorplan(definition) + ["--reference", arguments.def_path]
+
+    def compare(definition, b0_netlist=None):
+        command = [PYTHON, f"{SCRIPTS}/compare_revisions.py", "--a0", arguments.def_path, "--b0", definition,
+                   "--setup", setup]
+        if b0_netlist:
+            command += ["--a0-netlist", netlist, "--b0-netlist", b0_netlist]
+        return command
+
+    def move_macro(design):
+        index = design.find(r" fake\w+ \+ (FIXED|FIRM|PLACED) ", "COMPONENTS")
+        x = placed_x(design.lines[index])
+        design.lines[index] = design.lines[index].replace(f"( {x} ", f"( {x - site} ", 1)
+
+    def east_short(design):
+        x, y = design.pin_location("dec_data[0]")
+        design.move_pin("dec_data[0]", x - site, y)
+
+    def east_north(design):
+        x, y = design.pin_location("dec_data[0]")
+        design.move_pin("dec_data[0]", x, y + 48)
+
+    def move_quarter(design):
+        start, end = design.section("COMPONENTS")
+        count = 0
+        for index in range(start + 1, end):
+            line = design.lines[index]
+            if re.search(r" (TAPCELL|FILLER|DECAP|fake)\w* \+", line) or "+ PLACED (" not in line:
+                continue
+            count += 1
+            if count % 4 == 0:
+                x = placed_x(line)
+                design.lines[index] = line.replace(f"( {x} ", f"( {x - site} ", 1)
+
+    def buffer_to_nand(design):
+        index = design.find(r" BUFx\w+ \+ PLACED ", "COMPONENTS")
+        design.lines[index] = re.sub(r" BUFx\w+_ASAP7_75t_(\w+) ", r" NAND2xp5_ASAP7_75t_\1 ", design.lines[index])
+
+    def add_nand(design):
+        x, y = die[2] // 2, die[3] // 2
+        design.add_components([f"    - check_added_nand NAND2xp5_ASAP7_75t_R + PLACED ( {x} {y} ) N ;\n"])
+
+    def swapped_netlist():
+        lines = open(stitch).read().splitlines()
+        first, second = [line.split()[1].replace("\\", "") for line in lines[2:4]]
+        text = open(netlist).read()
+        names = {first: f"\\{first} ", second: f"\\{second} "}
+        for name, declared in names.items():
+            if text.count(declared) != 1:
+                raise CaseError(f"flop {name} is not declared exactly once in {netlist}")
+        text = text.replace(names[first], "\0").replace(names[second], names[first]).replace("\0", names[second])
+        path = os.path.join(folder, "swapped.v")
+        with open(path, "w") as out:
+            out.write(text)
+        return path
+
+    b0 = def_copy("b0_cut", cut())
+    add("b0 floorplan", "B0 cut from the placed design", reference_floorplan(b0), None)
+    add("b0 floorplan", "ahb_hwdata[0] 0.108 um east", reference_floorplan(def_copy("b0_north", cut(nudge_north))),
+        r"^MISS\s+pins off their A0 place")
+    add("b0 floorplan", "dec_data[0] one site west of the B0 edge",
+        reference_floorplan(def_copy("b0_east", cut(east_short))), r"^MISS\s+pins off their A0 place")
+    add("b0 floorplan", "a macro one site west, not listed", reference_floorplan(def_copy("b0_macro", cut(move_macro))),
+        r"^MISS\s+macros off their A0 place, not listed")
+    add("b0 compare", "B0 cut from the placed design, same netlist", compare(b0, netlist), None)
+    add("b0 compare", "ahb_hwdata[0] 0.108 um east", compare(def_copy("b0_compare_north", cut(nudge_north))),
+        r"^MISS\s+north pins not at their A0 shapes\s+1")
+    add("b0 compare", "dec_data[0] 0.048 um north", compare(def_copy("b0_compare_east", cut(east_north))),
+        r"^MISS\s+east pins not moved west by the strip\s+1")
+    add("b0 compare", "every fourth standard cell one site west", compare(def_copy("b0_moved", cut(move_quarter))),
+        r"^MISS\s+standard cells moved\s+\d+, 25")
+    add("b0 compare", "a buffer turned into a NAND2", compare(def_copy("b0_function", cut(buffer_to_nand))),
+        r"^MISS\s+cells of another function under their A0 name\s+1")
+    add("b0 compare", "a NAND2 added", compare(def_copy("b0_added", cut(add_nand))),
+        r"^MISS\s+added cells other than buffers and inverters\s+1")
+    add("b0 compare", "A0's supply straps left past the B0 edge", compare(def_copy("b0_straps", cut(trim_supply=False))),
+        r"^MISS\s+VDD shapes other than A0's inside the B0 die")
+    add("b0 compare", "two flops of chain 0 swapped in the netlist", compare(b0, swapped_netlist()),
+        r"^MISS\s+chains other than A0's in flops or order\s+1")
+
     # stage slack against the listed misses
     empty = os.path.join(folder, "pending_empty")
     open(empty, "w").close()
@@ -358,7 +505,7 @@ def main():
     kept = {item for case in results if not case["good"] for item in case["command"]}
     for case in results:
         for item in case["command"]:
-            if item.endswith(".def") and os.path.dirname(item) == arguments.out and item not in kept and os.path.exists(item):
+            if item.endswith((".def", ".v")) and os.path.dirname(item) == arguments.out and item not in kept and os.path.exists(item):
                 os.remove(item)
 
     for case in results:
