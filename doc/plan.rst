@@ -116,7 +116,7 @@ Sizes
    * - total
      - 86,000
 
-Placement adds scan, hold buffers (most of them at the macro input pins, which need 50 ps of hold at every corner), the clock tree and repair buffers. ``LANES`` is set after the first synthesis and placement so that the placed count comes nearest 82,000. The counts of each run and the chosen ``LANES`` are in the run records.
+Placement adds scan, the clock tree, repair buffers and hold buffers. The macro inputs need 50 ps of hold at every corner, which the macro tree's lead covers, and the shift steps need hold only where a chain changes clock leaf (about 2,000 hold buffers in run 10c). ``LANES`` is set after the first synthesis and placement so that the placed count comes nearest 82,000. The counts of each run and the chosen ``LANES`` are in the run records.
 
 The first synthesis came out well above the plan in the engine and in the pattern reader, while a lane came out below it. Both units were restructured before the lanes were sized, and the measured counts at ``LANES`` = 8 are below.
 
@@ -163,8 +163,10 @@ Data flows west to east in vertical bands.
      - 16 banks in four columns of four, pins facing two vertical channels, the pivot loop and sweep control between the channels, the transpose buffer on the east side
    * - lanes
      - eight pattern macros in two columns with pins facing the dispatch channel between them, and the lane RAMs in columns on each side of that spine, the shared-row bank beside the dispatch
-   * - east strip, 20 um
-     - selector, decision egress and lane logic at the average density, no macro
+   * - east band, 20 um
+     - selector and lane logic at the average density, the decision egress in a region beside the east pins, no macro
+   * - B0 strip, 14.472 um
+     - taps and fill only in A0, removed by B0
 
 Each band is sized from its own macros and cells, because the average utilization hides a band that overflows.
 
@@ -174,30 +176,34 @@ Each band is sized from its own macros and cells, because the average utilizatio
    * - item
      - size
    * - die
-     - 280.80 x 201.42 um (1.39:1)
+     - 276.48 x 201.42 um (1.37:1)
    * - core
-     - 276.48 x 197.10 um, 2.16 um inside the die
+     - 272.16 x 197.10 um, 2.16 um inside the die
    * - west band
      - 30.0 um
    * - engine band
      - 56.0 um, two bank channels of 7.02 um
    * - lane band
-     - 170.5 um, dispatch channel of 24.3 um
-   * - east strip
+     - 151.7 um, dispatch channel of 24.3 um
+   * - east band
      - 20.0 um
+   * - B0 strip
+     - 14.472 um
    * - macro halo
      - 1.08 um, and a 6 um channel at each pin edge kept at 40% density during global placement for hold buffers
 
-The core height is set by the pattern table: four 46.8 um macros stand in each column, 190.1 um on the macro grid below. The width then follows from the utilization. Macro origins lie on a 2.16 um grid in y, a multiple of the row height and the M4 pitch, so that every M4 pin is on a track. In x each macro moves by at most eight sites until the nearest M5 track lies 15 to 21 nm outside its pin edge and none crosses a pin. The 128x64 register files have supply bars only 24 nm inside their pins, and a via on a pin breaks spacing to them (1,588 router markers in run 08a). Macros keep R0 or MY, so their pin edges stay vertical on M4. Every north and south pin stays at least 20 um from the east edge, so that the B0 outline keeps them in place. The floorplan script finds every object by query and computes all coordinates from the die size and ``LANES``.
+The core height is set by the pattern table: four 46.8 um macros stand in each column, 190.1 um on the macro grid below. The width then follows from the utilization. Macro origins lie on a 2.16 um grid in y, a multiple of the row height and the M4 pitch, so that every M4 pin is on a track. In x each macro moves by at most eight sites until the nearest M5 track lies 15 to 21 nm outside its pin edge and none crosses a pin. The 128x64 register files have supply bars only 24 nm inside their pins, and a via on a pin breaks spacing to them (1,588 router markers in run 08a). Macros keep R0 or MY, so their pin edges stay vertical on M4. Every north and south pin stays at least 20 um from the east edge, so that the B0 outline keeps them in place.
+
+A0 is laid out for the B0 edge. The lane band and the east band end 14.472 um inside the A0 core, and the strip beyond them, with the sites of the B0 endcaps, is covered by placement blockages that leave out only the taps, so that no standard cell of A0 reaches it and B0 moves no cell to clear it. The blockages stay through routing and are removed before fill. The decision egress is held in a region 12 um wide west of the B0 edge and 10 um above and below the span of the east pins, because its output flops have half the period to the pins (``dec_data[20]`` missed by 7.67 ps at placement in run 08c with the egress 155 um from its pins). The floorplan script finds every object by query and computes all coordinates from the die size and ``LANES``.
 
 Utilization is the standard-cell area (logic, buffers, clock tree and taps, without fill or decap) over the free placement area, which is the core area less each macro's footprint grown by its halo.
 
 Outline
 ~~~~~~~
 
-The A0 outline is derived from the frozen design's routed standard-cell area of 15,404 um2 (run 08c). With the core height fixed at 197.10 um by the pattern table and a core margin of 2.16 um, the free placement area grows by 197.10 um2 for each micron of core width. 52% needs 29,623 um2 of free area, 1.02 um of width more than the trial outline gives, so the trial outline is kept as A0 at 52.4%.
+The A0 outline is derived from the routed standard-cell area of 14,859 um2 of run 10b, after the clock tree, hold and tie work had brought the placed count from 91,069 to 83,472. With the core height fixed at 197.10 um by the pattern table and a core margin of 2.16 um, the free placement area grows by 197.10 um2 for each micron of core width. 52% needs 28,575 um2 of free area, 4.29 um of core width less than the outline that was frozen with the RTL. On the site grid the core is 5,040 sites (272.160 um) wide, which gives 28,570 um2 of free area and 52.0%.
 
-The B0 outline gives up a full-height east strip that removes one tenth of the free placement area. No macro lies within 22 um of the east edge, so the strip removes 197.10 um2 of free area for each micron of width, and one tenth (2,942 um2) is 14.93 um. On the site grid the strip is 276 sites, 14.904 um, which removes 2,937.6 um2 (9.98%). North, west and south pins keep their places and the east pins move with the edge.
+The B0 outline gives up a full-height east strip that removes one tenth of the free placement area. No macro lies within 34 um of the A0 east edge, so the strip removes 197.10 um2 of free area for each micron of width, and one tenth (2,857 um2) is 14.49 um. On the site grid the strip is 268 sites, 14.472 um, which removes 2,852.4 um2 (9.98%). North, west and south pins keep their places and the east pins move with the edge.
 
 .. list-table::
    :header-rows: 1
@@ -209,17 +215,19 @@ The B0 outline gives up a full-height east strip that removes one tenth of the f
      - free placement area (um2)
      - utilization
    * - A0
-     - 280.800 x 201.420
-     - 56,558.736
-     - 276.480 x 197.100
-     - 29,421
-     - 52.4%
+     - 276.480 x 201.420
+     - 55,688.602
+     - 272.160 x 197.100
+     - 28,570
+     - 52.0%
    * - B0
-     - 265.896 x 201.420
-     - 53,556.772
-     - 261.576 x 197.100
-     - 26,483
-     - 58.2%
+     - 262.008 x 201.420
+     - 52,773.651
+     - 257.688 x 197.100
+     - 25,717
+     - 57.8%
+
+The locked outline, 280.800 x 201.420 um (56,558.736 um2) for A0 and 265.896 x 201.420 um (53,556.772 um2) for B0, was derived from the routed area of run 08c (15,404 um2), and at the area of run 10b it would leave A0 at 50.5%. The die-area goal is listed as open until the locked limits follow the derivation above.
 
 Power and routing
 -----------------
@@ -231,7 +239,7 @@ The two columns of pattern macros block M1 to M4 over nearly the full core heigh
 Clock tree and test
 -------------------
 
-core_clk is one tree over about 20,000 flops and 78 macro clock pins (each register file has a read and a write clock), with clock gates at each unit, lane and bank. The macros hang on the register tree, and their arrival is checked against the flops at SS and FF. fabric_clk is a small separate tree. The block is implemented flat, as one level, so its timing needs no flat analysis across a hierarchy. Every flop is scanned except the synchronizer stages and the reset synchronizers. 32 chains of at most 1,000 flops are stitched by location after the first global placement, and no chain mixes the two clocks. Clock gates take ``scan_en`` on their test enable.
+core_clk has a register tree over about 23,000 flops, with clock gates at each unit, lane and bank, and a macro tree of its own over the 62 macro clock pins at ``LANES`` = 8 (each register file has a read and a write clock). The two trees share only the root buffer's input, so no macro loads a net of the register tree. The macro tree is aimed at a lead of 25% of the mean flop insertion delay, about 85 ps at SS and 55 ps at FF, which covers most of the 50 ps of hold that every macro input needs. Where it leads by more than 9 ps over that aim, a buffer at its head takes it back. Flop skew is held under 60 ps and the macro pins within 60 ps of their aim, at SS and at FF. fabric_clk is a small separate tree. The block is implemented flat, as one level, so its timing needs no flat analysis across a hierarchy. Every flop is scanned except the synchronizer stages and the reset synchronizers. 32 chains of at most 1,000 flops are stitched by location after the first global placement, and stitched again by clock leaf once the tree stands, so that a shift step sees skew only where its chain moves on to the next leaf. No chain mixes the two clocks. Clock gates take ``scan_en`` on their test enable.
 
 Timing budget
 -------------

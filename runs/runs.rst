@@ -190,3 +190,55 @@ The RTL is frozen at commit e0c1679, its last change, from run 08c on: the first
      - 0
      - 52.3%
      - 08_first_route.rst
+   * - 09a
+     - 5d3fc3d
+     - 8
+     - B0 outline tried on the run 08c databases
+     - 71,049
+     - 91,069 in A0, 9,117 of them moved
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 58.1% (B0)
+     - 09_b0_trial.rst
+   * - 10a
+     - work tree after 143cb39
+     - 8
+     - GDS, sign-off slack and electrical
+     - 71,049
+     - 87,861
+     - +14.0
+     - 0
+     - +6.8 ps
+     - 128
+     - 0
+     - 51.9%
+     - 10_hold_and_clock.rst
+   * - 10b
+     - work tree after 143cb39
+     - 8
+     - GDS, sign-off slack and electrical
+     - 71,049
+     - 83,472
+     - +20.3
+     - 0
+     - -1.0 ps at FF, 3 endpoints
+     - 130
+     - 0
+     - 50.5%
+     - 10_hold_and_clock.rst
+   * - 10c
+     - work tree after b69a209, new outline
+     - 8
+     - GDS with the routed repair, sign-off slack and electrical
+     - 71,049
+     - 82,636
+     - +10.9
+     - 0
+     - +5.3 ps
+     - 244
+     - 0
+     - 51.8%
+     - 10_hold_and_clock.rst
