@@ -41,7 +41,8 @@ check-place: $(BUILD)/weevil/place/weevil.odb
 # the routed design against its listed misses
 check-final: $(BUILD)/weevil/final/weevil.odb
 	python3 scripts/check_slack.py $(BUILD)/weevil/route_global/slack.txt --stage global
-	python3 scripts/check_route.py --drc $(BUILD)/weevil/final/route_drc.rpt --unrouted $(BUILD)/weevil/final/unrouted.txt
+	python3 scripts/check_route.py --drc $(BUILD)/weevil/final/route_drc.rpt --unrouted $(BUILD)/weevil/final/unrouted.txt \
+	  --def $(BUILD)/weevil/final/weevil.def
 
 # routed timing and limits on sign-off's own extraction, between layouts
 signoff-timing: $(BUILD)/weevil/final/weevil.gds

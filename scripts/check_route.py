@@ -11,6 +11,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--drc", required=True, help="the detailed router's violation report")
 parser.add_argument("--unrouted", required=True, help="the routing stage's unrouted-net list")
+parser.add_argument("--def", dest="def_path", help="routed DEF, whose instance and net names must differ")
 parser.add_argument("--pending", default="signoff/pending")
 arguments = parser.parse_args()
 
@@ -42,6 +43,26 @@ except FileNotFoundError:
     pass
 
 status = 0
+
+# A net that shares its name with an instance breaks the netlist written from the DEF, which the
+# sign-off's gate-level simulation and drop analysis read.
+if arguments.def_path:
+    text = open(arguments.def_path).read()
+    sections = {}
+    for name in ("COMPONENTS", "NETS"):
+        found = re.search(rf"\n{name} (\d+) ;\n(.*?)\nEND {name}\b", text, re.S)
+        if not found:
+            sys.exit(f"check_route: no {name} section in {arguments.def_path}")
+        names = re.findall(r"^\s*- (\S+)", found.group(2), re.M)
+        if len(names) != int(found.group(1)):
+            sys.exit(f"check_route: {len(names)} entries in {name}, the header declares {found.group(1)}")
+        sections[name] = set(names)
+    shared = sorted(sections["COMPONENTS"] & sections["NETS"])
+    print(f"names of both an instance and a net: {len(shared)}")
+    if shared:
+        print("check_route: " + ", ".join(shared[:5]) + (" ..." if len(shared) > 5 else ""))
+        status = 1
+
 for key, count, unit in (("router_drc", markers, "markers"), ("unrouted_nets", unrouted, "nets")):
     print(f"{key}: {count} {unit}")
     if count == 0:

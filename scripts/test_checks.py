@@ -215,6 +215,26 @@ def build_cases(arguments, folder):
     add("vt", "an inverter of no known Vt", vt(def_copy("vt_unknown", unknown_vt)),
         r"^MISS\s+cells of no known threshold voltage: 1")
 
+    # route check, with an empty marker report and no unrouted net
+    no_markers = os.path.join(folder, "route_drc_none.rpt")
+    open(no_markers, "w").close()
+    none_unrouted = os.path.join(folder, "unrouted_none.txt")
+    with open(none_unrouted, "w") as out:
+        out.write("unrouted nets 0\n")
+
+    def route(definition):
+        return [PYTHON, f"{SCRIPTS}/check_route.py", "--drc", no_markers, "--unrouted", none_unrouted,
+                "--def", definition, "--pending", os.path.join(folder, "pending_none")]
+    open(os.path.join(folder, "pending_none"), "w").close()
+    add("route", "as placed", route(arguments.def_path), None)
+
+    def net_named_as_cell(design):
+        cell = re.search(r"^\s*- (\S+) ", design.lines[design.find(r" INVx\w+ ", "COMPONENTS")]).group(1)
+        index = design.find(r"^\s*- \S+", "NETS")
+        design.lines[index] = re.sub(r"^(\s*- )\S+", lambda match: match.group(1) + cell, design.lines[index], count=1)
+    add("route", "a net named as an inverter", route(def_copy("net_named_as_cell", net_named_as_cell)),
+        r"names of both an instance and a net: 1$")
+
     # placed cell count
     no_rows = os.path.join(folder, "pending_none")
     open(no_rows, "w").close()

@@ -91,7 +91,7 @@ for {set step 0} {$step <= $macro_clock_steps} {incr step} {
     break
   }
   insert_buffer -buffer_cell $clock_buffer -net [[$head findITerm Y] getNet] -buffer_name macro_clock_delay \
-    -net_name macro_clock_delay -location [list [expr {$root_x / double($dbu) + 2.0 * $step}] [expr {$root_y / double($dbu) + 4 * $row_height}]]
+    -net_name macro_clock_delayed -location [list [expr {$root_x / double($dbu) + 2.0 * $step}] [expr {$root_y / double($dbu) + 4 * $row_height}]]
 }
 
 # chains follow the clock leaves now that the tree stands, so that a Q to SI step has skew only where it

@@ -38,6 +38,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     $net setDoNotTouch 1
   }
 }
+
 # Mask pins tied high share a tie cell in groups along the pin edge. Repair would give each of the
 # 1,600 pins a tie of its own in the pin channels, where hold buffers go.
 set block [ord::get_db_block]
@@ -68,7 +69,8 @@ foreach inst $ties {
       set tie [odb::dbInst_create $block $tie_master "mask_tie_$groups"]
       $tie setLocation $x $y
       $tie setPlacementStatus PLACED
-      set net [odb::dbNet_create $block "mask_tie_$groups"]
+      # a net named as its tie cell would break the netlist that sign-off writes from the DEF
+      set net [odb::dbNet_create $block "mask_high_$groups"]
       [$tie findITerm H] connect $net
       foreach pin $group {
         [lindex $pin 2] disconnect
