@@ -7,11 +7,12 @@ KLAYOUT_PYTHON ?= python3
 
 -include tools/tools.mk
 -include flow/weevil.mk
+-include flow/weevil_b0.mk
 -include scripts/checks.mk
 -include scripts/b0_checks.mk
 -include sim/netlist.mk
 
-.PHONY: cases check-cases lint bench early check-place check-final signoff-timing bench-four-state ci ci-function ci-layout signoff
+.PHONY: cases check-cases lint bench early check-place check-final signoff-timing bench-four-state ci ci-function ci-layout ci-a0-routed ci-b0 signoff
 
 # test vectors from the reference model
 cases:
@@ -61,20 +62,41 @@ ci-function: check-cases bench-four-state
 ci-layout:
 	$(MAKE) -j1 place check-place check-scripts
 	signoff run signoff/weevil.toml -j $(SIGNOFF_CORES) --early $(BUILD)/weevil/place/weevil.def --out $(BUILD)/signoff/early
-	$(MAKE) -j1 final check-final gds signoff-timing
+	$(MAKE) -j1 final check-final gds
+	$(MAKE) -j2 ci-a0-routed ci-b0
+
+# A0's routed checks, beside the B0 ECO on the A0 database
+ci-a0-routed:
+	$(MAKE) -j1 signoff-timing
 	$(MAKE) -j1 check-targets DEF=$(BUILD)/weevil/final/weevil.def
 	$(MAKE) -j1 equiv-synth equiv-final
 	$(MAKE) -j1 scan-shift reset-x NETLIST=$(BUILD)/weevil/final/weevil.v
 
+ci-b0:
+	$(MAKE) -j1 b0-gds THREADS=6
+	$(MAKE) -j1 check-b0 b0-equiv b0-netlist-sim
+	signoff run signoff/weevil_b0.toml -j $(SIGNOFF_CORES) -D a0=$(BUILD)/weevil -D b0=$(BUILD)/weevil_b0 \
+	  --early $(BUILD)/weevil_b0/final/weevil.def --out $(BUILD)/signoff/early_b0
+
 # every stage to GDS, the whole sign-off, then the project's own checks, each run to its end
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# Both levels from the sources to GDS, the whole sign-off of each, side by side, then every own
+# check, each run to its end. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: gds
-	signoff run signoff/weevil.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/weevil; verdict=$$?; \
+signoff: gds b0-gds
+	$(MAKE) -k -j2 signoff-weevil signoff-weevil_b0; verdicts=$$?; \
 	$(MAKE) -k check-final check-targets check-scripts cts routed-timing equiv-final scan-shift reset-x \
+	  check-b0 b0-compare b0-equiv b0-netlist-sim \
 	  DEF=$(BUILD)/weevil/final/weevil.def NETLIST=$(BUILD)/weevil/final/weevil.v; checks=$$?; \
-	test $$verdict -eq 0 -a $$checks -eq 0
+	test $$verdicts -eq 0 -a $$checks -eq 0
+
+.PHONY: signoff-weevil signoff-weevil_b0
+signoff-weevil:
+	signoff run signoff/weevil.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/weevil
+
+signoff-weevil_b0:
+	signoff run signoff/weevil_b0.toml $(SIGNOFF_FLAGS) -D a0=$(BUILD)/weevil -D b0=$(BUILD)/weevil_b0 \
+	  --out $(BUILD)/signoff/weevil_b0
 
 # the bench in the four-state simulator, and from random start states
 bench-four-state:
