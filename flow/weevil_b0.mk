@@ -69,6 +69,7 @@ $(B0_BUILD)/final/weevil.gds: $(B0_BUILD)/final/weevil.odb scripts/gds_merge.py
 b0-equiv: $(B0_BUILD)/equiv/final/pass.txt
 $(B0_BUILD)/equiv/final/pass.txt: $(B0_BUILD)/final/weevil.v $(WEEVIL_RTL) $(EQUIV_SCRIPT)
 	@mkdir -p $(@D)
-	$(EQUIV_INPUTS) FLOW_BUILD=$(B0_BUILD) $(call measure,equiv b0,$(@D)) $(EQUIV) final > $(@D)/equiv.log 2>&1 \
+	$(EQUIV_INPUTS) FLOW_BUILD=$(B0_BUILD) EQUIV_HINTS=$(WEEVIL_BUILD)/synth/stages $(call measure,equiv b0,$(@D)) \
+	  $(EQUIV) final > $(@D)/equiv.log 2>&1 \
 	  || (tail -5 $(@D)/equiv.log; false)
 	@cat $@ $(@D)/time.txt
