@@ -8,6 +8,7 @@ KLAYOUT_PYTHON ?= python3
 -include tools/tools.mk
 -include flow/weevil.mk
 -include flow/weevil_b0.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/b0_checks.mk
 -include sim/netlist.mk
