@@ -106,12 +106,12 @@ The plan was checked against the requirements by working concrete cases through 
      - Liberty views written from an SDC with ``set_driving_cell`` count the clock port's driver into every arc and hide about 23 ps of hold at the chip.
      - medium
      - Each corner's view is written in a session of its own from a copy of the mode's SDC without ``set_driving_cell``. The view check compares the FF clock-to-output of ``dec_valid`` with the block's own FF timing.
-     - the hand-off view check, built with the hand-off views
+     - the hand-off view check (``make check-handoff``), which holds the FF model of ``dec_valid`` within 5 ps of the block's routed FF timing. The layout tool's models of run 10e came out the same with and without ``set_driving_cell``, so the 23 ps was not seen there
    * - T3
      - The floorplan check derives its pin and macro rules from the die size, so every B0 layout fails it.
      - medium
      - B0 is checked against A0's coordinates, with the east pins moved by the strip, never against rules derived from the B0 die.
-     - the B0 floorplan check, which must fail on a B0 layout with one north pin moved
+     - the B0 floorplan check (``make check-b0``), seen to fail on a B0 layout with one north pin moved in ``make check-scripts``
    * - T4
      - New endcaps at the B0 edge overlap the cells that straddle it, about 400 at A0's density.
      - medium
