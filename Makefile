@@ -80,12 +80,12 @@ ci-b0:
 	  --early $(BUILD)/weevil_b0/final/weevil.def --out $(BUILD)/signoff/early_b0
 
 # every stage to GDS, the whole sign-off, then the project's own checks, each run to its end
-# Both levels from the sources to GDS, the whole sign-off of each, side by side, then every own
+# Both levels from the sources to GDS, the whole sign-off of each in turn, then every own
 # check, each run to its end. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: gds b0-gds
-	$(MAKE) -k -j2 signoff-weevil signoff-weevil_b0; verdicts=$$?; \
+	$(MAKE) -k -j1 signoff-weevil signoff-weevil_b0; verdicts=$$?; \
 	$(MAKE) -k check-final check-targets check-scripts cts routed-timing equiv-final scan-shift reset-x \
 	  check-b0 b0-compare b0-equiv b0-netlist-sim \
 	  DEF=$(BUILD)/weevil/final/weevil.def NETLIST=$(BUILD)/weevil/final/weevil.v; checks=$$?; \

@@ -242,3 +242,42 @@ The RTL is frozen at commit e0c1679, its last change, from run 08c on: the first
      - 0
      - 51.8%
      - 10_hold_and_clock.rst
+   * - 10d
+     - 372a85b
+     - 8
+     - GDS, whole sign-off (seven checks stopped on tie-net names)
+     - 71,049
+     - 82,698
+     - +13.6
+     - 0
+     - +5.2 ps at FF
+     - 211
+     - 0
+     - 51.8%
+     - 10_hold_and_clock.rst
+   * - 10e
+     - 56340f6
+     - 8
+     - GDS from a clean checkout; whole sign-off stopped by memory beside B0's
+     - 71,049
+     - 82,698
+     - as 10d
+     - as 10d
+     - as 10d
+     - 211
+     - 0
+     - 51.8%
+     - 10_hold_and_clock.rst
+   * - 11a
+     - 56340f6
+     - 8
+     - B0 ECO on run 10e to GDS, whole sign-off (OPEN on the die-area goal)
+     - 71,049
+     - 82,699 (0 moved, 1 added)
+     - +13.6
+     - 0
+     - +5.2 ps at FF
+     - not run (incremental)
+     - 0
+     - 57.5% (B0)
+     - 11_b0.rst

@@ -15,3 +15,19 @@ weevil,setup_slack_ns,0.0075
 weevil,synth_cells,71049
 weevil,timed_endpoints,101936
 weevil,wire_length_um,1.10243e+06
+weevil_b0,bench_cycles_per_frame,2045.65
+weevil_b0,bench_lanes,8
+weevil_b0,cell_area_um2,14468
+weevil_b0,core_area_um2,50790.3
+weevil_b0,die_area_um2,52773.7
+weevil_b0,excepted_endpoints,1282
+weevil_b0,exceptions,21
+weevil_b0,frame_cycles_at_16_lanes,1022.83
+weevil_b0,hold_slack_ns,0.005191
+weevil_b0,max_delays_ns,3.029
+weevil_b0,period_ns,0.952
+weevil_b0,power_mw,275.803
+weevil_b0,setup_slack_ns,0.013616
+weevil_b0,synth_cells,71049
+weevil_b0,timed_endpoints,101936
+weevil_b0,wire_length_um,1.13217e+06
