@@ -95,7 +95,7 @@ The origin is at the south-west corner of the die in both revisions.
      - 52,773.651
      - 2.160 to 259.848 by 2.160 to 199.260
 
-Every signal pin is 24 nm wide and 84 nm deep and is placed on the die boundary. Coordinates are pin centres, measured on the routed layout of run 10d. The west, north and south pins have the same places in A0 and B0. The east pins are at x = 276.438 um in A0 and x = 261.966 um in B0, with the same y and order. The easternmost south pin (``scan_out[31]``) lies 23.748 um inside the A0 east edge and 9.276 um inside the B0 edge.
+Every signal pin is 24 nm wide and 84 nm deep and is placed on the die boundary. Coordinates are pin centres, measured on the routed layout of run 10e. The west, north and south pins have the same places in A0 and B0. The east pins are at x = 276.438 um in A0 and x = 261.966 um in B0, with the same y and order. The easternmost south pin (``scan_out[31]``) lies 23.748 um inside the A0 east edge and 9.276 um inside the B0 edge.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ The supply pins ``VDD`` and ``VSS`` are vertical M7 straps between the bands, wi
      - 24 ``VSS``, 23 ``VDD``
      - 22 ``VSS``, 22 ``VDD``
 
-Static IR drop is held to 3% of the supply on each rail. The analysis counts 1.5 mW for each 64x64 or 128x64 macro and 3 mW for each 256x64 or 64x256 macro. Run 08c, in the earlier and wider outline, dropped 1.72% on VDD and 1.59% on VSS. The drop of the current A0 layout (run 10d) is given by its sign-off, and that of B0 by the B0 sign-off.
+Static IR drop is held to 3% of the supply on each rail. The analysis counts 1.5 mW for each 64x64 or 128x64 macro and 3 mW for each 256x64 or 64x256 macro. The sign-off of A0 run 10e, fed over the M7 supply pins, gives 1.62% (11.3 mV) on VDD and 1.60% (11.2 mV) on VSS, both worst at the bank macros by the north edge. B0 (run 11a) gives the same figures.
 
 Clocks and resets
 -----------------
@@ -251,25 +251,25 @@ Every access is a 32-bit word at an aligned address. Accesses to the memories an
 Power
 -----
 
-Run 08c's sign-off computed the power of its routed layout at TT with the activity of the testbench's sustained workload. The macros take 92% of it. Their figure comes from the typical-only SRAM models, so it and the total are estimates.
+The sign-off of A0 run 10e computed the power of the routed layout at TT with the activity of the testbench's sustained workload. The macros take 92% of it. Their figure comes from the typical-only SRAM models, so it and the total are estimates. B0 (run 11a) gives the same figures, since it adds one hold buffer.
 
-.. list-table:: Power at the sustained workload, run 08c
+.. list-table:: Power at the sustained workload, run 10e
    :header-rows: 1
 
    * - part
      - power (mW)
    * - SRAM macros, estimate
-     - 254.1
+     - 253.9
    * - clock tree
-     - 6.8
+     - 7.7
    * - registers
-     - 8.2
+     - 8.3
    * - combinational logic
-     - 5.8
+     - 6.0
    * - total, estimate
-     - 275.0
+     - 275.8
 
-Run 08c had 91,069 placed cells in the earlier 280.800 um outline. The power of the current A0 layout (run 10d) follows from its sign-off, and that of B0 from the B0 sign-off.
+The total splits into 187.7 mW internal, 9.7 mW switching and 4.9 mW leakage in the standard cells and the macros' own share. The activity comes from a simulation without cell delays, so glitch power is not counted.
 
 Boundary timing
 ---------------
@@ -317,9 +317,9 @@ Each port budget is the part of the period that is used outside the block. The b
 
 ``core_rst_n`` has no clock. Its path from the pin to the two reset synchronizers is held to 952 ps, and hold is not checked on it. Sign-off drives each input from a BUFx4_ASAP7_75t_L and loads each output with 10 fF. It checks setup and hold at SS (0.63 V, 100 C), TT and FF, with a setup uncertainty of 30 ps on ``core_clk`` and 75 ps on ``fabric_clk`` and a hold uncertainty of 8 ps.
 
-The hand-off views take the mean flop insertion delay of run 10c as the clock latency of the block, so at the chip a budget counts from the clock pin's edge delayed by this amount. Run 10d's clock report gives the same figures. The views are written without a driving cell on the inputs, so the chip's own drivers are counted only once, at the chip.
+The hand-off views take the mean flop insertion delay of the routed layout as the clock latency of the block, so at the chip a budget counts from the clock pin's edge delayed by this amount. Runs 10c, 10d and 10e give the same figures. The views are written without a driving cell on the inputs, so the chip's own drivers are counted only once, at the chip.
 
-.. list-table:: Mean flop insertion delay, run 10c
+.. list-table:: Mean flop insertion delay, run 10e
    :header-rows: 1
 
    * - clock
@@ -332,14 +332,48 @@ The hand-off views take the mean flop insertion delay of run 10c as the clock la
      - 122.5
      - 70.9
 
-The routed slack of the current A0 layout is given by the sign-off of run 10d. Run 10c, in the same outline, passed the sign-off's slack and electrical checks with setup +10.9 ps and hold +5.3 ps at the worst corner.
+The sign-off of A0 run 10e gives the routed slack below, in the func mode. The shift mode has the same hold, and setup of +569.9 ps at SS.
+
+.. list-table:: Routed slack, run 10e
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+   * - SS
+     - +13.6
+     - +16.5
+   * - TT
+     - +208.5
+     - +10.6
+   * - FF
+     - +259.4
+     - +5.2
+
+The worst hold at FF, +5.2 ps, is at a scan input in the rank unit. Hold at the ports is at least +10.6 ps (``ahb_hwdata`` at TT). Timing of the block inside a flat chip netlist can read hold a few picoseconds worse than the block alone, so the chip should time the block from its own views or its SPEF at each corner.
 
 Revision B0
 -----------
 
 B0 gives up the east strip of 14.472 um (268 sites), which removes one tenth of the free placement area of A0. Its outline, east pins, supply straps and M7 bands are given above. The taps, endcaps and straps of the strip go with it.
 
-Nothing else changes. The logic is frozen, and the B0 netlist must be equivalent to A0, with changes limited to buffering, sizing and Vt swaps. At most 20% of the standard cells may move, and a moved flop keeps its place in its scan chain. A0 was laid out for the B0 edge, with placement blockages that keep every standard cell out of the strip and the B0 endcap sites through routing, and no standard cell of run 10c reaches them. B0 is therefore expected to move almost no cell. The cells that B0 moves, and its timing, power and IR drop, are given by the B0 sign-off.
+Nothing else changes. The logic is frozen, and the B0 netlist must be equivalent to A0, with changes limited to buffering, sizing and Vt swaps. At most 20% of the standard cells may move, and a moved flop keeps its place in its scan chain. A0 was laid out for the B0 edge, with placement blockages that keep every standard cell out of the strip and the B0 endcap sites through routing, and no standard cell of run 10e reaches them. B0 run 11a, cut from run 10e, moves no standard cell and adds one hold buffer. Its sign-off gives the timing below. Power and IR drop are as in A0.
+
+.. list-table:: Routed slack of B0, run 11a
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+   * - SS
+     - +13.6
+     - +19.4
+   * - TT
+     - +211.2
+     - +10.6
+   * - FF
+     - +261.6
+     - +5.2
 
 Estimates
 ---------

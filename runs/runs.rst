@@ -256,22 +256,22 @@ The RTL is frozen at commit e0c1679, its last change, from run 08c on: the first
      - 51.8%
      - 10_hold_and_clock.rst
    * - 10e
-     - 56340f6
+     - 56340f6, ff34961
      - 8
-     - GDS from a clean checkout; whole sign-off stopped by memory beside B0's
+     - GDS from a clean checkout; whole sign-off stopped by memory beside B0's at 56340f6, OPEN on the die-area goal alone at ff34961 (same layout, signoff_10e.txt)
      - 71,049
      - 82,698
-     - as 10d
-     - as 10d
-     - as 10d
+     - +13.6
+     - 0
+     - +5.2 ps at FF
      - 211
      - 0
      - 51.8%
      - 10_hold_and_clock.rst
    * - 11a
-     - 56340f6
+     - 56340f6, ff34961
      - 8
-     - B0 ECO on run 10e to GDS, whole sign-off (OPEN on the die-area goal)
+     - B0 ECO on run 10e to GDS, whole sign-off at both commits (OPEN on the die-area goal alone, signoff_11a.txt)
      - 71,049
      - 82,699 (0 moved, 1 added)
      - +13.6

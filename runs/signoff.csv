@@ -1,20 +1,20 @@
 name,figure,value
 weevil,bench_cycles_per_frame,2045.65
 weevil,bench_lanes,8
-weevil,cell_area_um2,15078.1
-weevil,core_area_um2,54494.2
-weevil,die_area_um2,56558.7
+weevil,cell_area_um2,14467.9
+weevil,core_area_um2,53642.7
+weevil,die_area_um2,55688.6
 weevil,excepted_endpoints,1282
 weevil,exceptions,21
 weevil,frame_cycles_at_16_lanes,1022.83
-weevil,hold_slack_ns,0.003854
+weevil,hold_slack_ns,0.005191
 weevil,max_delays_ns,3.029
 weevil,period_ns,0.952
-weevil,power_mw,274.958
-weevil,setup_slack_ns,0.0075
+weevil,power_mw,275.803
+weevil,setup_slack_ns,0.013616
 weevil,synth_cells,71049
 weevil,timed_endpoints,101936
-weevil,wire_length_um,1.10243e+06
+weevil,wire_length_um,1.13353e+06
 weevil_b0,bench_cycles_per_frame,2045.65
 weevil_b0,bench_lanes,8
 weevil_b0,cell_area_um2,14468
