@@ -79,7 +79,6 @@ ci-b0:
 	signoff run signoff/weevil_b0.toml -j $(SIGNOFF_CORES) -D a0=$(BUILD)/weevil -D b0=$(BUILD)/weevil_b0 \
 	  --early $(BUILD)/weevil_b0/final/weevil.def --out $(BUILD)/signoff/early_b0
 
-# every stage to GDS, the whole sign-off, then the project's own checks, each run to its end
 # Both levels from the sources to GDS, the whole sign-off of each in turn, then every own
 # check, each run to its end. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
