@@ -13,7 +13,7 @@ KLAYOUT_PYTHON ?= python3
 -include scripts/b0_checks.mk
 -include sim/netlist.mk
 
-.PHONY: cases check-cases lint bench early check-place check-final signoff-timing bench-four-state ci ci-function ci-layout ci-a0-routed ci-b0 signoff
+.PHONY: cases check-cases lint bench early check-place check-final signoff-timing bench-four-state ci ci-function ci-layout ci-early ci-a0-final ci-a0-routed ci-a0-timing ci-a0-checks ci-b0 signoff
 
 # test vectors from the reference model
 cases:
@@ -51,8 +51,10 @@ signoff-timing: $(BUILD)/weevil/final/weevil.gds
 	signoff run signoff/weevil.toml -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff/timing
 
 # The function checks and the layout run side by side. The layout takes 8 threads (10 in detailed
-# routing) and the sign-off runs beside it 4 cores each, so the 15 cores stay busy.
+# routing) and the sign-off runs beside it 4 cores each, so the 15 cores stay busy. The early
+# sign-off of the placed DEF takes 3 beside the routing, which needs nothing from it.
 SIGNOFF_CORES ?= 4
+EARLY_CORES ?= 3
 
 ci:
 	$(MAKE) -j2 ci-function ci-layout
@@ -62,13 +64,23 @@ ci-function: check-cases bench-four-state
 
 ci-layout:
 	$(MAKE) -j1 place check-place check-scripts
-	signoff run signoff/weevil.toml -j $(SIGNOFF_CORES) --early $(BUILD)/weevil/place/weevil.def --out $(BUILD)/signoff/early
-	$(MAKE) -j1 final check-final gds
+	$(MAKE) -j2 ci-early ci-a0-final
 	$(MAKE) -j2 ci-a0-routed ci-b0
+
+ci-early:
+	signoff run signoff/weevil.toml -j $(EARLY_CORES) --early $(BUILD)/weevil/place/weevil.def --out $(BUILD)/signoff/early
+
+ci-a0-final:
+	$(MAKE) -j1 final check-final gds
 
 # A0's routed checks, beside the B0 ECO on the A0 database
 ci-a0-routed:
+	$(MAKE) -j2 ci-a0-timing ci-a0-checks
+
+ci-a0-timing:
 	$(MAKE) -j1 signoff-timing
+
+ci-a0-checks:
 	$(MAKE) -j1 check-targets DEF=$(BUILD)/weevil/final/weevil.def
 	$(MAKE) -j1 equiv-synth equiv-final
 	$(MAKE) -j1 scan-shift reset-x NETLIST=$(BUILD)/weevil/final/weevil.v
