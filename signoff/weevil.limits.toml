@@ -85,8 +85,8 @@ figure = "frame_cycles_at_16_lanes"
 value = "bench_cycles_per_frame * min(bench_lanes, 16) / 16"
 max = 1024
 
-# outline at RTL freeze: 280.800 x 201.420 um, 1.39:1, 52% utilization
+# outline after the hold and tie work: 276.480 x 201.420 um, 1.37:1, 52% utilization
 [[goal]]
 figure = "die_area_um2"
-min = 56558
-max = 56560
+min = 55688
+max = 55690

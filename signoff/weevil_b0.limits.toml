@@ -85,8 +85,8 @@ figure = "frame_cycles_at_16_lanes"
 value = "bench_cycles_per_frame * min(bench_lanes, 16) / 16"
 max = 1024
 
-# outline after the east strip: 265.896 x 201.420 um, 58% utilization
+# outline after the east strip: 262.008 x 201.420 um, 58% utilization
 [[goal]]
 figure = "die_area_um2"
-min = 53556
-max = 53558
+min = 52773
+max = 52775
