@@ -227,7 +227,7 @@ The B0 outline gives up a full-height east strip that removes one tenth of the f
      - 25,717
      - 57.8%
 
-The outline frozen with the RTL, 280.800 x 201.420 um (56,558.736 um2) for A0 and 265.896 x 201.420 um (53,556.772 um2) for B0, was derived from the routed area of run 08c (15,404 um2), and at the area of run 10b it would leave A0 at 50.5%. The locked limits now give the die-area goal of the derivation above: 55,688 to 55,690 um2 for A0 and 52,773 to 52,775 um2 for B0.
+The outline frozen with the RTL, 280.800 x 201.420 um (56,558.736 um2) for A0 and 265.896 x 201.420 um (53,556.772 um2) for B0, was derived from the routed area of run 08c (15,404 um2), and at the area of run 10b it would leave A0 at 50.5%. The locked limits now give the die-area goal of the derivation above: 55,688 to 55,690 um2 for A0 and 52,773 to 52,775 um2 for B0. The routed layouts that were signed off in them, A0 run 10e and B0 run 11a, stand at 51.8% and 57.5%.
 
 Power and routing
 -----------------

@@ -134,7 +134,7 @@ Results
 
 Run 10a is the work tree after commit 143cb39 with the macro tree, the restitched chains, the strip blockages, the egress region and the grouped ties. Its sign-off slack check passed and its electrical check failed on two slew misses. Run 10b adds the tree priced on the clock layers, the hold repair of failing endpoints only and the last slew repair. Its sign-off missed hold by 1.0 ps at three macro address pins at FF and a slew limit by 3.4% at one pin, misses of the size that the repair on the routed layout is for. Run 10c is in the new outline and adds that repair (``flow/weevil/eco.tcl``): sign-off's extraction of the routed DEF read hold at the ``llr_data`` ports 27.9 ps short at SS on 25 endpoints, because the ingress flops are clocked 48 ps after the register that the port budgets take as reference, and the repair added 90 buffers with no router marker. Sign-off's slack and electrical checks then passed on run 10c (setup +10.9 ps, hold +5.3 ps). Runs 10a to 10c were made from work trees between commits 143cb39 and 372a85b. The sign-off figures of runs 10a to 10c are from ``signoff run --only slack,electrical``, and the whole sign-off ran only on the committed flow (run 10d, the run table).
 
-Run 10d is the committed flow in the new outline. Its whole sign-off passed timing, DRC, LVS and routing, but seven checks that read the netlist written from the DEF stopped on the tie nets, each of which had the name of its tie cell. Commit 5d7eca4 renamed the nets and added a route-check item that fails on such a clash. Run 10e is that flow, with the same geometry. Its whole sign-off, run beside B0's at commit 56340f6, was stopped by the kernel for memory in the grid check, so ``make signoff`` now runs the two in turn. At commit ff34961, on a clean checkout, the same layout (the DEF is byte for byte that of commit 56340f6) passed 27 checks of the whole sign-off, and only the die-area goal stays open (``runs/signoff_10e.txt``).
+Run 10d is the committed flow in the new outline. Its whole sign-off passed timing, DRC, LVS and routing, but seven checks that read the netlist written from the DEF stopped on the tie nets, each of which had the name of its tie cell. Commit 5d7eca4 renamed the nets and added a route-check item that fails on such a clash. Run 10e is that flow, with the same geometry. Its whole sign-off, run beside B0's at commit 56340f6, was stopped by the kernel for memory in the grid check, so ``make signoff`` now runs the two in turn. At commit ff34961, on a clean checkout, the same layout (the DEF is byte for byte that of commit 56340f6) passed 27 checks of the whole sign-off, and only the die-area goal stayed open. After the locked limits took the outline derived again, ``make signoff`` on a clean checkout of commit 4efe797 rebuilt the same layout (the A0 and B0 DEFs byte for byte those of ff34961), and the whole sign-off of each level ended in SIGNOFF PASS (``runs/signoff_10e.txt``, ``runs/signoff_11a.txt``).
 
 .. list-table:: Whole sign-off of run 10e
    :header-rows: 1
