@@ -5,7 +5,7 @@ Weevil-OSD is a flat hard block, ``weevil``, that decodes frames of soft bits of
 
 The two revisions have the same logic. A0 is laid out in the full outline. B0 is A0 with a full-height strip cut off its east edge, and it differs from A0 only in the outline, the east pins and the contents of the strip.
 
-The figures below are those of the routed layouts that were signed off, A0 run 10e and B0 run 11a, from the whole sign-off of the release candidate (SIGNOFF PASS for both revisions at commit 4efe797).
+The figures below are those of the routed layouts that were signed off, A0 run 10e and B0 run 11a, from the whole sign-off of release 1.0 (SIGNOFF PASS for both revisions at commit 4efe797, and the release bars passed at the release commit 84a66b1).
 
 Ports
 -----

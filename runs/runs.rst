@@ -258,7 +258,7 @@ The RTL is frozen at commit e0c1679, its last change, from run 08c on: the first
    * - 10e
      - 56340f6, ff34961, 4efe797
      - 8
-     - GDS from a clean checkout; whole sign-off stopped by memory beside B0's at 56340f6, OPEN on the die-area goal alone at ff34961; SIGNOFF PASS at 4efe797 with the locked die-area goal of the outline derived again (same layout, signoff_10e.txt)
+     - GDS from a clean checkout; whole sign-off stopped by memory beside B0's at 56340f6, OPEN on the die-area goal alone at ff34961; SIGNOFF PASS at 4efe797 with the locked die-area goal of the outline derived again (same layout, signoff_10e.txt); release bars PASS at 84a66b1, release 1.0 (release_10e.txt)
      - 71,049
      - 82,698
      - +13.6
@@ -271,7 +271,7 @@ The RTL is frozen at commit e0c1679, its last change, from run 08c on: the first
    * - 11a
      - 56340f6, ff34961, 4efe797
      - 8
-     - B0 ECO on run 10e to GDS; whole sign-off OPEN on the die-area goal alone at 56340f6 and ff34961, SIGNOFF PASS at 4efe797 (same layout, signoff_11a.txt)
+     - B0 ECO on run 10e to GDS; whole sign-off OPEN on the die-area goal alone at 56340f6 and ff34961, SIGNOFF PASS at 4efe797 (same layout, signoff_11a.txt); release bars PASS at 84a66b1, release 1.0 (release_11a.txt)
      - 71,049
      - 82,699 (0 moved, 1 added)
      - +13.6
