@@ -80,19 +80,16 @@ puts $job "control_rule: off"
 if {$stage in {place final}} {
   puts $job "constants: {scan_en: 0}"
 }
-# a revision built on another level's netlist, such as B0 on A0, takes that level's stages, and
-# B1 takes both its own and A0's
-set hints [list $build/synth/stages]
+# a revision built on another level's netlist, such as B0 on A0, takes that level's stages
+set hints $build/synth/stages
 if {[info exists ::env(EQUIV_HINTS)] && $::env(EQUIV_HINTS) ne ""} {
-  set hints [lmap path $::env(EQUIV_HINTS) {file normalize $path}]
+  set hints [file normalize $::env(EQUIV_HINTS)]
 }
-foreach path $hints {
-  if {![file isdirectory $path]} {
-    puts stderr "equiv.tcl: no synthesis stages at $path"
-    exit 1
-  }
+if {![file isdirectory $hints]} {
+  puts stderr "equiv.tcl: no synthesis stages at $hints"
+  exit 1
 }
-puts $job "hints: \[[join [lmap path $hints {string cat ' $path '}] {, }]\]"
+puts $job "hints: \['$hints'\]"
 puts $job "threads: $threads"
 puts $job "budget_wall_s: $budget"
 puts $job "report_json: report.json"
