@@ -8,9 +8,11 @@ KLAYOUT_PYTHON ?= python3
 -include tools/tools.mk
 -include flow/weevil.mk
 -include flow/weevil_b0.mk
+-include flow/weevil_b1.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/b0_checks.mk
+-include scripts/b1_checks.mk
 -include sim/netlist.mk
 
 .PHONY: cases check-cases lint bench early check-place check-final signoff-timing bench-four-state ci ci-function ci-layout ci-early ci-a0-final ci-a0-routed ci-a0-timing ci-a0-checks ci-b0 signoff
@@ -95,20 +97,25 @@ ci-b0:
 # check, each run to its end. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: gds b0-gds
-	$(MAKE) -k -j1 signoff-weevil signoff-weevil_b0; verdicts=$$?; \
+signoff: gds b0-gds b1-gds
+	$(MAKE) -k -j1 signoff-weevil signoff-weevil_b0 signoff-weevil_b1; verdicts=$$?; \
 	$(MAKE) -k check-final check-targets check-scripts cts routed-timing equiv-final scan-shift reset-x \
-	  check-b0 b0-compare b0-equiv b0-netlist-sim \
+	  check-b0 b0-compare b0-equiv b0-netlist-sim check-b1 b1-equiv b1-contain b1-netlist-sim \
 	  DEF=$(BUILD)/weevil/final/weevil.def NETLIST=$(BUILD)/weevil/final/weevil.v; checks=$$?; \
 	test $$verdicts -eq 0 -a $$checks -eq 0
 
-.PHONY: signoff-weevil signoff-weevil_b0
+.PHONY: signoff-weevil signoff-weevil_b0 signoff-weevil_b1
 signoff-weevil:
 	signoff run signoff/weevil.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/weevil
 
 signoff-weevil_b0:
 	signoff run signoff/weevil_b0.toml $(SIGNOFF_FLAGS) -D a0=$(BUILD)/weevil -D b0=$(BUILD)/weevil_b0 \
 	  --out $(BUILD)/signoff/weevil_b0
+
+# B1's bench, coverage, mutants and RTL checks read the patched sources under build/
+signoff-weevil_b1: b1-src
+	signoff run signoff/weevil_b1.toml $(SIGNOFF_FLAGS) -D b0=$(BUILD)/weevil_b0 -D b1=$(BUILD)/weevil_b1 \
+	  --out $(BUILD)/signoff/weevil_b1
 
 # the bench in the four-state simulator, and from random start states
 bench-four-state:

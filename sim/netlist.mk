@@ -13,6 +13,8 @@ NETSIM_BUILD ?= $(or $(BUILD),build)/netsim/$(NETLIST_NAME)
 NETSIM_SETUP ?= flow/weevil/setup.tcl
 SCAN_STITCH_REPORT ?= $(or $(BUILD),build)/weevil/cts/scan_chains.txt
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_SHIFT_BENCH ?= tb/scan_shift_tb.sv
+RESET_X_BENCH ?= tb/reset_x_tb.sv
 
 .PHONY: scan-shift reset-x
 
@@ -24,9 +26,9 @@ scan-shift:
 	rm -f $(NETSIM_BUILD)/scan_shift/chains.txt
 	$(PYTHON) scripts/scan_chains.py $(NETLIST) --setup $(NETSIM_SETUP) --stitch-report $(SCAN_STITCH_REPORT) \
 	  --out $(NETSIM_BUILD)/scan_shift/chains.txt
-	CELL_MODELS=$(CELL_MODELS) $(NETLIST_SIM) $(NETSIM_BUILD)/scan_shift scan_shift_tb tb/scan_shift_tb.sv $(NETLIST) \
+	CELL_MODELS=$(CELL_MODELS) $(NETLIST_SIM) $(NETSIM_BUILD)/scan_shift scan_shift_tb $(SCAN_SHIFT_BENCH) $(NETLIST) \
 	  +chains=$(NETSIM_BUILD)/scan_shift/chains.txt
 
 reset-x:
 	$(netlist_present)
-	CELL_MODELS=$(CELL_MODELS) $(NETLIST_SIM) $(NETSIM_BUILD)/reset_x reset_x_tb tb/reset_x_tb.sv $(NETLIST)
+	CELL_MODELS=$(CELL_MODELS) $(NETLIST_SIM) $(NETSIM_BUILD)/reset_x reset_x_tb $(RESET_X_BENCH) $(NETLIST)

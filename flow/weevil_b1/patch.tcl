@@ -1,0 +1,110 @@
+source $::env(FLOW_SETUP)
+set flow_dir [file dirname [info script]]
+source $flow_dir/../lib/common.tcl
+set_thread_count $route_threads
+
+read_corner_libraries
+read_db $::env(PATCH_START)
+set reports $::env(FLOW_BUILD)/patch
+file mkdir $reports
+set block [ord::get_db_block]
+
+proc net_pins {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    lappend pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  }
+  foreach pin [$net getBTerms] {
+    lappend pins [$pin getName]
+  }
+  lsort $pins
+}
+
+# fill goes until the final stage, so that new cells can take free sites
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set connections {}
+foreach net [$block getNets] {
+  dict set connections [$net getName] [net_pins $net]
+}
+
+# every B0 cell is locked while the new ones are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+
+source $::env(PATCH_EDITS)
+global_connect
+detailed_placement
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+set added {}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend added $name
+  } elseif {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne [dict get $before $name]} {
+    lappend moved $name
+  }
+}
+if {[llength $moved]} {
+  error "patch: [llength $moved] B0 cells changed: [lrange $moved 0 9]"
+}
+set removed {}
+dict for {name record} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed $name
+  }
+}
+
+# nets whose pins changed, new nets included, are routed again
+set reroute {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [net_pins $net]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
+    if {[$net getSigType] eq "CLOCK"} {
+      error "patch: clock net $name changed"
+    }
+    if {[llength $pins] > 1} {
+      lappend reroute $name
+    }
+  }
+}
+set channel [open $reports/reroute.txt w]
+foreach name [lsort $reroute] {
+  puts $channel "net $name"
+}
+close $channel
+
+set channel [open $reports/changes.txt w]
+puts $channel "cells added [llength $added]"
+puts $channel "cells removed [llength $removed]"
+puts $channel "nets to route again [llength $reroute]"
+foreach name [lsort $added] {
+  set inst [$block findInst $name]
+  set kind [expr {[string match spare_* $name] ? "spare" : "logic"}]
+  puts $channel "added $name [[$inst getMaster] getName] $kind"
+}
+foreach name [lsort $removed] {
+  puts $channel "removed $name [lindex [dict get $before $name] 0]"
+}
+close $channel
+save_stage patch
