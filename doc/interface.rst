@@ -240,7 +240,7 @@ Each frame gives exactly one decision beat, and decisions leave in the order in 
      - skipped entries
      - at least one valid entry was skipped for this frame
 
-A rank-deficient frame is not re-encoded, and its skipped-entry flag is zero. Once ``dec_valid`` is high, ``dec_data``, ``dec_metric``, ``dec_tag`` and ``dec_status`` hold until the transfer, however long ``dec_ready`` stays low, unless the core domain is reset. While a decision is held, earlier units go on until their buffers are full, and the LLR stream then stops at a frame boundary.
+A rank-deficient frame is not re-encoded, and its skipped-entry flag is zero. Once ``dec_valid`` is high, ``dec_data``, ``dec_metric``, ``dec_tag`` and ``dec_status`` hold until the transfer, however long ``dec_ready`` stays low, unless the core domain is reset. After a transfer they keep that beat until the next one is loaded. What they read after a core reset depends on the revision (see Resets). While a decision is held, earlier units go on until their buffers are full, and the LLR stream then stops at a frame boundary.
 
 Throughput
 ----------
@@ -434,7 +434,21 @@ Resets
 
 ``fabric_rst_n`` follows AHB's HRESETn: it is asserted and released in step with ``fabric_clk``. While it is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY, ``irq`` is low, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared. The core domain goes on decoding and sending decisions. An AHB transfer that was waiting for the crossing is abandoned, and the memory word that it was writing is either written in full or not written. A transfer in the first fabric cycle after release is taken, with wait states while an abandoned crossing finishes.
 
-The contents of the generator store and pattern table survive both resets. Every SRAM is on ``core_clk`` and is written only by logic that the core reset clears. No SRAM is written at a rising edge of ``core_clk`` from the fourth after ``core_rst_n`` is asserted up to and including the fifth after it is released. A write can still be made at the first three edges, because the reset reaches the core logic through two timed stages and every write enable is a register.
+The contents of the generator store and pattern table survive both resets. Every SRAM is on ``core_clk`` and is written only by logic that the core reset clears. No SRAM is written at a rising edge of ``core_clk`` from the fourth after ``core_rst_n`` is asserted up to and including the fifth after it is released. A write can still be made at the first three edges, because the reset reaches the core logic through two timed stages and every write enable is a register. The edges are counted as for the release: an assertion that misses the setup time of the first timed stage at an edge is counted from the next edge, which moves the window by one edge. A simulation without delays cannot place an assertion inside that setup window, so this case rests on the timed path from the reset synchronizer into the first stage.
+
+The decision outputs after a core reset differ between revisions.
+
+.. list-table:: Decision outputs after ``core_rst_n``
+   :header-rows: 1
+
+   * - revision
+     - ``dec_data``, ``dec_metric``, ``dec_tag``, ``dec_status``
+   * - A0, B0
+     - not reset: unknown from power-up until the first decision. Through a core reset they keep the last beat loaded before the reset reached the core logic, until the first decision after release
+   * - B1
+     - exactly 0 from the third rising edge of ``core_clk`` after ``core_rst_n`` is asserted until the first decision after release, which they carry from the cycle in which ``dec_valid`` rises
+
+In B1 the third edge is counted as the SRAM window is: an assertion that misses the setup time of the first timed stage at an edge is counted from the next edge, so the outputs then read 0 from the fourth. Before that edge they may still show the old beat, but ``dec_valid`` is already low. ``dec_valid``, ``llr_ready`` and every other output behave in B1 as in A0 and B0. ``fabric_rst_n`` does not reach the decision outputs in any revision, so a fabric reset alone leaves them as they are. The 10 ns minimum length of ``core_rst_n`` covers the three edges at ``core_clk`` of 1.05 GHz.
 
 Events of decisions that leave while ``fabric_rst_n`` is asserted are lost, and an event within three core cycles of its assertion or release may be lost or kept.
 

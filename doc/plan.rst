@@ -245,3 +245,36 @@ Timing budget
 -------------
 
 At SS the 952 ps period less 30 ps of uncertainty, about 45 ps of derate, 80 ps of clock-to-output and 30 ps of setup leaves about 750 ps of logic. The pivot loop, the lanes' adder trees and the broadcast nets are the paths to watch. The broadcast to the lanes is a pipelined register tree, so no net spans more than a quarter of the die in one cycle. SRAM outputs (218 ps at TT, derated by 10% as a typical-only view) reach a flop in the same cycle, the pattern table's after its eight-way select.
+
+Revision B1
+-----------
+
+B1 is the stepping of B0 that clears the decision outputs with the core reset and seeds spare cells. It keeps B0's outline, pins and limits, and is made as a base-layer ECO on the routed B0 database, so A0 and B0 are rebuilt unchanged by the same make.
+
+The decision registers (``dec_data``, ``dec_metric_q``, ``dec_tag``, ``dec_status``, 90 flops) take a synchronous clear from ``u_reset.core_rst``, which is the reset that every other core register takes, so they clear at the third edge of ``core_clk`` after assertion. They sit behind ``u_decision_gate``, whose enable carries ``dec_ready``, the latest input of the block. The reset therefore reaches the gate through its test enable (``scan_en | rst``), not through its enable, so that the ``dec_ready`` path gains no gate. ``dec_code`` loads during reset as well. ``dec_valid_q`` is cleared at the same edge, so the busy bits never read the reloaded code. The change is a patch on a copy of the frozen sources, and ``eco/points.txt`` names the 91 pins whose fan-in it changes: the 90 D pins and the gate's SE pin.
+
+.. list-table:: ECO steps
+   :header-rows: 1
+
+   * - step
+     - what is done
+   * - synthesis
+     - the patched sources with A0's settings and script
+   * - cone copy
+     - the fan-in cones of the 91 pins in the new netlist, cut at registers and ports, are created in the B0 database, each source joined to the nearest B0 net that carries it through buffers only. Registers are paired by name without the cell-kind suffix, and each B0 flop keeps its instance, place, clock, scan pins and chain position, with only D reconnected
+   * - sweep
+     - B0 gates left without loads by the reconnection, followed back from the old nets
+   * - spares
+     - the modules below, with their inputs on the module's tie-low cell and outputs open
+   * - placement
+     - fill removed, new cells legalized with every B0 cell locked
+   * - routing
+     - only nets whose pins changed lose their wires and are routed again
+   * - repair
+     - A0's routed repair on sign-off's extraction at each corner, by buffering, sizing and Vt swaps
+   * - final
+     - fill, checks, netlist, chain trace and GDS as in B0
+
+A later fix in metal only needs spare cells already in the base layers. They are about 0.5% of the placed cells, 413 at B0's 82,699, and come in modules of nine cells: a tie-low cell, one scan flop (SDFHx1) and seven gates (two NAND2x1, two NOR2x1, INVx2, AOI21x1 and OAI21x1), which cover an inverter, a gated enable, a mux and a small decode. That gives 46 modules. They stand on a regular grid of 26 um in x and 20 um in y, every second row offset by half a pitch, 6 um inside the die, and a grid point inside a macro footprint grown by 3 um is dropped. On the B0 die that leaves 32 grid modules. Control logic is where late fixes land, so each of its 12 blocks (egress, ingress, rank, generator store, the two sides of the crossing, reset, engine, recovery, re-encoder, selector and pattern reader) gets one more module at the centre of its own cells. The 44 modules hold 396 cells (0.48%). Spare gates are dont_touch, so that repair never sizes or removes them. The spare flops are not, because a dont_touch flop stops the clock tree tool. Their clock, D, SE and SI are tied low, so they are on no chain and on no clock net, and the chain trace counts them apart. Each module's place, cells and instance names are in the integration notes.
+
+With 217 cone cells in, 174 gates swept and the spares, B1 places 83,139 standard cells, and its utilization stays within the 58% of the B0 outline.

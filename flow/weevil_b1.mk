@@ -12,13 +12,17 @@ B1_TB := $(patsubst tb/%,$(B1_SRC)/tb/%,$(sort $(wildcard tb/*.sv)))
 
 .PHONY: b1-src
 
-# the frozen sources copied under build/ and patched there; rtl/ and tb/ stay as released
+# the frozen sources copied under build/ and patched there; rtl/ and tb/ stay as released. A file
+# is written only when its content changes, so that a bench patch leaves synthesis alone.
 b1-src: $(B1_SRC)/patched.txt
 $(B1_SRC)/patched.txt: $(B1_PATCHES) $(WEEVIL_RTL) $(wildcard tb/*.sv)
-	rm -rf $(B1_SRC) && mkdir -p $(B1_SRC)
-	cp -r rtl tb $(B1_SRC)/
-	for patch in $(B1_PATCHES); do patch -p1 --batch --forward -d $(B1_SRC) < $$patch || exit 1; done
-	cd $(B1_SRC) && find rtl tb -name '*.orig' -delete && sha256sum rtl/*.sv tb/*.sv > patched.txt
+	rm -rf $(B1_BUILD)/src_new && mkdir -p $(B1_BUILD)/src_new $(B1_SRC)/rtl $(B1_SRC)/tb
+	cp -r rtl tb $(B1_BUILD)/src_new/
+	for patch in $(B1_PATCHES); do patch -p1 --batch --forward --no-backup-if-mismatch -d $(B1_BUILD)/src_new < $$patch || exit 1; done
+	cd $(B1_BUILD)/src_new && for file in rtl/* tb/*; do cmp -s $$file ../src/$$file || cp $$file ../src/$$file; done
+	cd $(B1_SRC) && for file in rtl/* tb/*; do test -e ../src_new/$$file || rm $$file; done
+	rm -rf $(B1_BUILD)/src_new
+	cd $(B1_SRC) && sha256sum rtl/* tb/* > patched.txt
 	@echo "patched sources: $(B1_PATCHES)"
 $(B1_RTL) $(B1_TB): $(B1_SRC)/patched.txt ;
 
@@ -28,7 +32,7 @@ b1-synth: $(B1_BUILD)/synth/weevil.v
 
 B1_SYNTH_INPUTS = SYNTH_OUT=$(@D) SYNTH_SOURCES="$(B1_RTL)" SYNTH_SDC=$(WEEVIL_SDC) SYNTH_PARAMETERS="LANES=$(WEEVIL_LANES)"
 
-$(B1_BUILD)/synth/weevil.v: $(B1_SRC)/patched.txt $(wildcard sdc/*.sdc) $(FLOW_SETUP) tools/synth.tcl scripts/cell_counts.py
+$(B1_BUILD)/synth/weevil.v: $(B1_RTL) $(wildcard sdc/*.sdc) $(FLOW_SETUP) tools/synth.tcl scripts/cell_counts.py
 	@mkdir -p $(@D)
 	$(B1_SYNTH_INPUTS) $(SYNTH) synchronizers > $(@D)/synchronizers.log 2>&1 || (tail -20 $(@D)/synchronizers.log; false)
 	$(B1_SYNTH_INPUTS) $(call measure,b1 synth,$(@D)) $(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
@@ -106,7 +110,7 @@ $(B1_BUILD)/final/weevil.gds: $(B1_BUILD)/final/weevil.odb scripts/gds_merge.py
 # the B1 netlist against the patched sources in full, with B1's own synthesis stages as hints
 .PHONY: b1-equiv
 b1-equiv: $(B1_BUILD)/equiv/final/pass.txt
-$(B1_BUILD)/equiv/final/pass.txt: $(B1_BUILD)/final/weevil.v $(B1_SRC)/patched.txt $(EQUIV_SCRIPT)
+$(B1_BUILD)/equiv/final/pass.txt: $(B1_BUILD)/final/weevil.v $(B1_RTL) $(EQUIV_SCRIPT)
 	@mkdir -p $(@D)
 	EQUIV_SOURCES="$(B1_RTL)" EQUIV_PARAMETERS="LANES=$(WEEVIL_LANES)" FLOW_BUILD=$(B1_BUILD) \
 	  EQUIV_HINTS=$(B1_BUILD)/synth/stages $(call measure,equiv b1,$(@D)) \
