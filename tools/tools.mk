@@ -17,6 +17,9 @@ OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
 EQUIV = tclsh tools/equiv.tcl
 EQUIV_SCRIPT = tools/equiv.tcl
 
+# equivalence of two netlists, with registers that may be held at a constant in both
+EQUIV_NETLISTS = tclsh tools/equiv_netlists.tcl
+
 # the bench in the four-state simulator
 SIMULATOR_BENCH = bash tools/simulator_bench.sh
 
