@@ -5,8 +5,9 @@ B0_FINAL ?= $(or $(BUILD),build)/weevil_b0/final
 # A0's settings, because the checks take the strip from them and B0's own settings set it to 0
 B0_CHECKS_SETUP ?= $(CHECKS_SETUP)
 B0_CHECKS_OUT ?= $(CHECKS_BUILD)/b0
-B0_COMPARISON ?= runs/b0_comparison.rst
+B0_COMPARISON ?= $(B0_CHECKS_OUT)/b0_comparison.rst
 B0_PIN_ORDER ?= flow/weevil_b0/pin_order.txt
+B0_PIN_ORDER_OUT ?= $(B0_CHECKS_OUT)/b0_pin_order.txt
 B0_MOVED_MACROS ?=
 # B0 keeps the chains of A0, which were last stitched with the clock tree
 B0_STITCH_REPORT ?= $(or $(BUILD),build)/weevil/cts/scan_chains.txt
@@ -15,7 +16,8 @@ b0_compare = $(PYTHON) scripts/compare_revisions.py --a0 $(B0_REFERENCE)/weevil.
   --a0-netlist $(B0_REFERENCE)/weevil.v --b0-netlist $(B0_FINAL)/weevil.v --setup $(B0_CHECKS_SETUP) \
   $(foreach macro,$(B0_MOVED_MACROS),--moved-macro $(macro))
 
-.PHONY: check-b0 check-b0-compare check-b0-floorplan check-b0-vt check-b0-pin-order b0-compare b0-netlist-sim
+.PHONY: check-b0 check-b0-compare check-b0-floorplan check-b0-vt check-b0-pin-order b0-compare b0-netlist-sim \
+  record-comparisons
 
 check-b0: check-b0-compare check-b0-floorplan check-b0-vt check-b0-pin-order
 
@@ -46,9 +48,19 @@ check-b0-pin-order:
 	  > $(B0_CHECKS_OUT)/pin_order.txt || (cat $(B0_CHECKS_OUT)/pin_order.txt; false)
 	@cat $(B0_CHECKS_OUT)/pin_order.txt
 
-# the run record of the comparison and the B0 pin order, both written again on every call
+# The comparison and the B0 pin order are written into the build folder. The pin order must equal
+# the committed one line for line, apart from the comment naming its sources.
 b0-compare:
-	$(b0_compare) --report $(B0_COMPARISON) --pin-order $(B0_PIN_ORDER)
+	@mkdir -p $(dir $(B0_COMPARISON)) $(dir $(B0_PIN_ORDER_OUT))
+	rm -f $(B0_PIN_ORDER_OUT)
+	$(b0_compare) --report $(B0_COMPARISON) --pin-order $(B0_PIN_ORDER_OUT)
+	@test -f $(B0_PIN_ORDER_OUT) || { echo "b0-compare: no pin order written to $(B0_PIN_ORDER_OUT)"; exit 1; }
+	diff <(grep -v '^#' $(B0_PIN_ORDER)) <(grep -v '^#' $(B0_PIN_ORDER_OUT)) > $(B0_PIN_ORDER_OUT).diff \
+	  || { echo "b0-compare: the pin order differs from $(B0_PIN_ORDER)"; head -20 $(B0_PIN_ORDER_OUT).diff; exit 1; }
+
+# the run records in runs/, taken from the build folder only when asked
+record-comparisons::
+	cp $(B0_COMPARISON) runs/b0_comparison.rst
 
 # The simulation folder is named apart from A0's, whose netlist is also final/weevil.v.
 b0-netlist-sim:

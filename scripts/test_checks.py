@@ -4,12 +4,14 @@
 import argparse
 import os
 import re
+import shlex
 import shutil
 import subprocess
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
+import scan_chains
 from check_floorplan import read_lef, read_setup
 
 PYTHON = sys.executable
@@ -440,6 +442,179 @@ def build_cases(arguments, folder):
     add("b0 compare", "two flops of chain 0 swapped in the netlist", compare(b0, swapped_netlist()),
         r"^MISS\s+chains other than A0's in flops or order\s+1")
 
+    # B1, an ECO on the B0 cut above: one decision register's D gate replaced by a copy
+    logic = scan_chains.Netlist(netlist)
+    register = next((name for name in logic.cells if name.startswith("u_front.u_egress.dec_data[5]")), None)
+    if register is None:
+        raise CaseError(f"no register u_front.u_egress.dec_data[5] in {netlist}")
+    gate, _ = logic.drivers.get(logic.pin(register, "D"), (None, None))
+    if gate is None or logic.cells[gate].startswith(("SDF", "DFF", "ICG")):
+        raise CaseError(f"the D pin of {register} is driven by no gate")
+    gate_master = logic.cells[gate]
+    copy_name = "eco_check_gate"
+    netlist_text = open(netlist).read()
+
+    def declared(name):
+        return f"\\{name} " if re.search(r"[^\w]", name) else f"{name} "
+
+    def def_name(name):
+        return name.replace("[", "\\[").replace("]", "\\]")
+
+    def netlist_copy(name, text):
+        path = os.path.join(folder, f"{name}.v")
+        with open(path, "w") as out:
+            out.write(text)
+        return path
+
+    def renamed_netlist(text):
+        head = f" {gate_master} {declared(gate)}"
+        if text.count(head) != 1:
+            raise CaseError(f"gate {gate} is not declared exactly once in {netlist}")
+        return text.replace(head, f" {gate_master} {copy_name} ")
+
+    def rename_gate(design):
+        token = re.compile(rf"(?<=[\s(]){re.escape(def_name(gate))}(?= )")
+        renamed = 0
+        for index, line in enumerate(design.lines):
+            if def_name(gate) in line:
+                design.lines[index], count = token.subn(copy_name, line)
+                renamed += count
+        if renamed < 2:
+            raise CaseError(f"gate {gate} found {renamed} times in the DEF")
+
+    def text_copy(name, lines):
+        path = os.path.join(folder, f"{name}.txt")
+        with open(path, "w") as out:
+            out.write("\n".join(lines) + "\n")
+        return path
+
+    d_net = logic.pin(register, "D")
+    claims = [f"removed {gate} {gate_master}", f"added {copy_name} {gate_master} logic",
+              f"reconnected {register}/D {d_net} {d_net}"]
+    eco_netlist = netlist_copy("b1_eco", renamed_netlist(netlist_text))
+    eco_changes = text_copy("b1_changes", claims)
+    no_changes = text_copy("b1_no_changes", [])
+    empty_allowance = text_copy("b1_allowed_none", [])
+
+    def compare_b1(definition, b1_netlist=netlist, changes=no_changes, reroutes=empty_allowance):
+        return [PYTHON, f"{SCRIPTS}/compare_b1.py", "--b0", b0, "--b1", definition, "--b0-netlist", netlist,
+                "--b1-netlist", b1_netlist, "--a0", arguments.def_path, "--setup", setup,
+                "--pending", os.path.join(folder, "pending_none"), "--changes", changes,
+                "--changed-pin", "u_front.u_egress.dec_data[*/D", "--rerouted-allowed", reroutes]
+
+    def move_cell(pattern):
+        def edit(design):
+            index = design.find(pattern, "COMPONENTS")
+            x = placed_x(design.lines[index])
+            design.lines[index] = design.lines[index].replace(f"( {x} ", f"( {x + site} ", 1)
+        return edit
+
+    def drop_cell(design):
+        index = design.find(r"^\s*- _\d+_ NAND2x\w+ \+ PLACED ", "COMPONENTS")
+        design.lines[index:index + 1] = []
+        start, _ = design.section("COMPONENTS")
+        design.lines[start] = f"COMPONENTS {int(design.lines[start].split()[1]) - 1} ;\n"
+
+    routed_net = re.match(r"^\s*- (\S+) ", base.lines[base.find(r"\+ USE SIGNAL ;$", "NETS")]).group(1)
+
+    def route_net(design):
+        index = design.find(rf"^\s*- {re.escape(routed_net)} .*\+ USE SIGNAL ;$", "NETS")
+        design.lines[index] = design.lines[index].replace(
+            "+ USE SIGNAL ;", "+ USE SIGNAL + ROUTED M2 ( 100000 20000 ) ( 100000 60000 ) ;")
+
+    def spare_on_chain():
+        first = open(stitch).read().splitlines()[2].split()[1].replace("\\", "")
+        head = netlist_text.find(f" {declared(first)}")
+        end = netlist_text.find(";", head)
+        chain_in = re.search(r"\.SI\(([^()]*)\)", netlist_text[head:end]) if head >= 0 else None
+        if chain_in is None or first not in logic.cells:
+            raise CaseError(f"flop {first} has no SI pin in {netlist}")
+        statement = netlist_text[head:end].replace(chain_in.group(0), ".SI(spare_check_q)")
+        text = netlist_text[:head] + statement + netlist_text[end:]
+        cells = (f" wire spare_check_low;\n wire spare_check_q;\n"
+                 f" TIELOx1_ASAP7_75t_R spare_check_tie (.L(spare_check_low));\n"
+                 f" {logic.cells[first]} spare_check_flop (.CLK(spare_check_low), .D(spare_check_low), "
+                 f".SE(spare_check_low), .SI({chain_in.group(1).strip()}), .QN(spare_check_q));\n")
+        last = text.rindex("endmodule")
+        return netlist_copy("b1_spare_chain", text[:last] + cells + text[last:]), logic.cells[first]
+
+    spare_netlist, spare_master = spare_on_chain()
+
+    def add_spares(design):
+        x, y = die[2] // 2, die[3] // 2
+        design.add_components([f"    - spare_check_tie TIELOx1_ASAP7_75t_R + PLACED ( {x} {y} ) N ;\n",
+                               f"    - spare_check_flop {spare_master} + PLACED ( {x} {y + 270} ) N ;\n"])
+
+    eco_def = def_copy("b1_eco", cut(rename_gate))
+    add("b1 compare", "B0 against itself", compare_b1(b0), None)
+    add("b1 compare", "the D gate of dec_data[5] replaced by a copy", compare_b1(eco_def, eco_netlist, eco_changes), None)
+    add("b1 compare", "ahb_hwdata[0] 0.108 um east", compare_b1(def_copy("b1_pin", cut(nudge_north))),
+        r"^MISS\s+pins other than B0's \(shapes, layers, net\)\s+1")
+    add("b1 compare", "a NOR2 one site east", compare_b1(def_copy("b1_moved", cut(move_cell(r" NOR2x\w+ \+ PLACED ")))),
+        r"^MISS\s+B0 cells moved\s+1")
+    add("b1 compare", "the copied gate and a NAND2 elsewhere removed",
+        compare_b1(def_copy("b1_removed", cut(rename_gate, drop_cell)), eco_netlist, eco_changes),
+        r"^MISS\s+removed outside the cones of reconnected pins\s+1")
+    add("b1 compare", "the copied gate without its removed line",
+        compare_b1(eco_def, eco_netlist, text_copy("b1_changes_short", claims[1:])),
+        r"^MISS\s+change list claims not borne out\s+1")
+    add("b1 compare", "a spare flop at the head of chain 0",
+        compare_b1(def_copy("b1_spare", cut(add_spares)), spare_netlist), r"^MISS\s+spare flops on a scan chain\s+1")
+    add("b1 compare", "two flops of chain 0 swapped in the netlist", compare_b1(b0, swapped_netlist()),
+        r"^MISS\s+chains other than B0's in clock, flops or order\s+1")
+    add("b1 compare", "a clock gate one site east", compare_b1(def_copy("b1_clock", cut(move_cell(r" ICGx\w+ \+ PLACED ")))),
+        r"^MISS\s+clock tree differences, not listed\s+1")
+    rerouted = def_copy("b1_rerouted", cut(route_net))
+    add("b1 compare", f"net {routed_net} routed with unchanged pins", compare_b1(rerouted),
+        r"^MISS\s+routed again with unchanged pins away from the change, not listed\s+1")
+    add("b1 compare", f"net {routed_net} routed with unchanged pins, listed",
+        compare_b1(rerouted, reroutes=text_copy("b1_allowed", [routed_net])), None)
+
+    # Containment with core_rst held at 0, on B1 against B0 where given, else on the placed netlist.
+    # The clear from core_rst_n stands for a clear left on a reset that the held register does not reach.
+    if arguments.equiv_netlists:
+        golden = arguments.contain_golden or netlist
+        candidate = arguments.contain_candidate or netlist
+        kept_logic = logic if candidate == netlist else scan_chains.Netlist(candidate)
+        kept_text = open(candidate).read()
+
+        def contain(name, copy):
+            return (["env", f"FLOW_SETUP={setup}"] + shlex.split(arguments.equiv_netlists) +
+                    ["--golden", golden, "--candidate", copy, "--work", os.path.join(folder, name),
+                     "--tie", "u_reset.core_rst=0", "--budget", "300", "--threads", str(arguments.equiv_threads),
+                     "--label", name])
+
+        def register_named(prefix):
+            found = next((name for name in kept_logic.cells if name.startswith(prefix)), None)
+            if found is None:
+                raise CaseError(f"no register {prefix} in {candidate}")
+            return found
+
+        def with_d(name, net, extra_wire="", extra_cell=""):
+            start = kept_text.find(f" {declared(name)}")
+            stop = kept_text.find(";", start)
+            old = f".D({kept_logic.pin(name, 'D')})"
+            if start < 0 or old not in kept_text[start:stop]:
+                raise CaseError(f"the D pin of {name} is not found in {candidate}")
+            text = kept_text[:start] + kept_text[start:stop].replace(old, f".D({net})") + kept_text[stop:]
+            header = text.find(");\n") + 3
+            text = text[:header] + extra_wire + text[header:]
+            last = text.rindex("endmodule")
+            return text[:last] + extra_cell + text[last:]
+
+        target = register_named("u_front.u_egress.dec_data[5]")
+        neighbour = register_named("u_front.u_egress.dec_data[4]")
+        old_d = kept_logic.pin(target, "D")
+        moved_d = with_d(target, kept_logic.pin(neighbour, "D"))
+        cleared = with_d(target, "check_clear_d", " wire check_clear_d;\n",
+                         f" AND2x2_ASAP7_75t_R check_clear (.A({old_d}), .B(core_rst_n), .Y(check_clear_d));\n")
+        label = "B1 against B0" if candidate != netlist else "placed netlist against itself"
+        add("containment", label, contain("contain_same", candidate), None)
+        add("containment", "dec_data[5] on the D net of dec_data[4]",
+            contain("contain_moved_d", netlist_copy("contain_moved_d", moved_d)), r"failed with exit 1\b")
+        add("containment", "dec_data[5] cleared by core_rst_n",
+            contain("contain_clear", netlist_copy("contain_clear", cleared)), r"failed with exit 1\b")
+
     # stage slack against the listed misses
     empty = os.path.join(folder, "pending_empty")
     open(empty, "w").close()
@@ -505,6 +680,11 @@ def main():
     parser.add_argument("--slack", required=True, help="slack report of the placed design")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--group", action="append", default=[], help="run only the cases of this group")
+    parser.add_argument("--equiv-netlists", help="command of the netlist equivalence, which adds the containment cases")
+    parser.add_argument("--equiv-threads", type=int, default=4)
+    parser.add_argument("--contain-golden", help="B0 netlist of the containment cases, the placed one by default")
+    parser.add_argument("--contain-candidate", help="B1 netlist of the containment cases, the placed one by default")
     arguments = parser.parse_args()
 
     begin = time.time()
@@ -517,13 +697,16 @@ def main():
         cases = build_cases(arguments, arguments.out)
     except CaseError as error:
         sys.exit(f"test_checks: a broken input could not be made: {error}")
+    chosen = [case for case in cases if not arguments.group or case["group"] in arguments.group]
+    if not chosen:
+        sys.exit(f"test_checks: no cases in the groups {', '.join(arguments.group)}")
 
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        results = list(pool.map(run, cases))
+        results = list(pool.map(run, chosen))
 
     # broken copies are large, so only those of an unexpected outcome stay for a look
     kept = {item for case in results if not case["good"] for item in case["command"]}
-    for case in results:
+    for case in cases:
         for item in case["command"]:
             if item.endswith((".def", ".v")) and os.path.dirname(item) == arguments.out and item not in kept and os.path.exists(item):
                 os.remove(item)
