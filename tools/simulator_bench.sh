@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# the twelve bench runs in poppy, four-state, then the reset runs from random start states
+# the twelve bench runs in poppy, four-state, then the reset runs from random start states, and the
+# tests that BENCH_EXTRA names
 set -u
 out=${1:-build/simulator}
 mkdir -p "$out"
@@ -42,8 +43,19 @@ for start in 1 2 3; do
   wait
 done
 
+# further tests of a patched bench, each plain and from three random start states
+expected=21
+for test in ${BENCH_EXTRA:-}; do
+  run $test --seed 1 +test=$test &
+  for start in 1 2 3; do
+    run ${test}_random$start --seed $start --two-state=random:$start --two-state-module weevil +test=$test &
+  done
+  wait
+  expected=$((expected + 4))
+done
+
 sort "$status"
 passed=$(grep -c '^pass' "$status")
 failed=$(grep -c '^fail' "$status")
 echo "simulator: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 21 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq $expected ]
