@@ -15,7 +15,7 @@ KLAYOUT_PYTHON ?= python3
 -include scripts/b1_checks.mk
 -include sim/netlist.mk
 
-.PHONY: cases check-cases lint bench early check-place check-final signoff-timing bench-four-state ci ci-function ci-layout ci-early ci-a0-final ci-a0-routed ci-a0-timing ci-a0-checks ci-b0 signoff
+.PHONY: cases check-cases lint bench early check-place check-final signoff-timing bench-four-state ci ci-function ci-layout ci-early ci-a0-final ci-a0-routed ci-a0-timing ci-a0-checks ci-b0 ci-b0-checks ci-b1 signoff
 
 # test vectors from the reference model
 cases:
@@ -61,8 +61,9 @@ EARLY_CORES ?= 3
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function: check-cases bench-four-state
+ci-function: check-cases bench-four-state b1-bench-four-state
 	signoff run signoff/weevil.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/weevil_b1.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_b1
 
 ci-layout:
 	$(MAKE) -j1 place check-place check-scripts
@@ -87,11 +88,21 @@ ci-a0-checks:
 	$(MAKE) -j1 equiv-synth equiv-final
 	$(MAKE) -j1 scan-shift reset-x NETLIST=$(BUILD)/weevil/final/weevil.v
 
+# B0's checks beside the B1 ECO on the B0 database
 ci-b0:
 	$(MAKE) -j1 b0-gds THREADS=6
+	$(MAKE) -j2 ci-b0-checks ci-b1
+
+ci-b0-checks:
 	$(MAKE) -j1 check-b0 b0-equiv b0-netlist-sim
 	signoff run signoff/weevil_b0.toml -j $(SIGNOFF_CORES) -D a0=$(BUILD)/weevil -D b0=$(BUILD)/weevil_b0 \
 	  --early $(BUILD)/weevil_b0/final/weevil.def --out $(BUILD)/signoff/early_b0
+
+ci-b1:
+	$(MAKE) -j1 b1-gds THREADS=6
+	$(MAKE) -j1 check-b1 b1-equiv b1-contain b1-netlist-sim
+	signoff run signoff/weevil_b1.toml -j $(SIGNOFF_CORES) -D b0=$(BUILD)/weevil_b0 -D b1=$(BUILD)/weevil_b1 \
+	  --early $(BUILD)/weevil_b1/final/weevil.def --out $(BUILD)/signoff/early_b1
 
 # Both levels from the sources to GDS, the whole sign-off of each in turn, then every own
 # check, each run to its end. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
@@ -100,7 +111,7 @@ SIGNOFF_FLAGS ?=
 signoff: gds b0-gds b1-gds
 	$(MAKE) -k -j1 signoff-weevil signoff-weevil_b0 signoff-weevil_b1; verdicts=$$?; \
 	$(MAKE) -k check-final check-targets check-scripts cts routed-timing equiv-final scan-shift reset-x \
-	  check-b0 b0-compare b0-equiv b0-netlist-sim check-b1 b1-equiv b1-contain b1-netlist-sim \
+	  check-b0 b0-compare b0-equiv b0-netlist-sim check-b1 b1-equiv b1-contain b1-netlist-sim b1-bench-four-state \
 	  DEF=$(BUILD)/weevil/final/weevil.def NETLIST=$(BUILD)/weevil/final/weevil.v; checks=$$?; \
 	test $$verdicts -eq 0 -a $$checks -eq 0
 

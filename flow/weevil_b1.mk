@@ -77,11 +77,13 @@ $(B1_BUILD)/route/weevil.odb: $(B1_BUILD)/patch/weevil.odb $(B1_SCRIPTS) $(B1_FL
 	@cat $(@D)/time.txt
 	@grep -E 'nets routed again|Number of violations' $(@D)/route.log | tail -2
 
-# A0's repair on the routed database, by buffering, sizing and Vt swaps, on sign-off's extraction
+# A0's repair on the routed database, by buffering, sizing and Vt swaps, on sign-off's extraction.
+# Where nothing needs repair it copies the routed database with its date, so the copy is touched.
 $(B1_BUILD)/eco/weevil.odb: $(B1_BUILD)/route/weevil.odb $(B1_SCRIPTS) $(B0_ECO_SCRIPTS)
 	@mkdir -p $(@D)
 	FLOW_EXTRACT="$(OPENROAD) $(WEEVIL_FLOW)/extract.tcl" $(B1_ENV) $(call measure,b1 eco,$(@D)) \
 	  $(call layout_run,$(WEEVIL_FLOW)/eco.tcl,$(@D)/eco.log) > /dev/null || (tail -20 $(@D)/eco.log; rm -f $@; false)
+	@touch $@ $(@D)/weevil.def
 	@cat $(@D)/time.txt $(@D)/slack_before.txt $(@D)/slack_after.txt
 	@grep -E '^(setup|cells|nets|router)' $(@D)/changes.txt
 
@@ -123,4 +125,18 @@ $(B1_BUILD)/equiv/final/pass.txt: $(B1_BUILD)/final/weevil.v $(B1_RTL) $(EQUIV_S
 b1-netlist-sim: $(B1_SRC)/patched.txt
 	$(MAKE) scan-shift reset-x NETLIST=$(B1_BUILD)/final/weevil.v NETLIST_NAME=weevil_b1_final \
 	  SCAN_STITCH_REPORT=$(B0_STITCH_REPORT) RESET_X_BENCH=$(B1_SRC)/tb/reset_x_tb.sv \
-	  SCAN_SHIFT_BENCH=$(B1_SRC)/tb/scan_shift_tb.sv
+	  SCAN_SHIFT_BENCH=$(B1_SRC)/tb/scan_shift_tb.sv SCAN_SPARES=spare_
+
+# the spare-cell map of the integration notes, written again from the routed B1 layout
+.PHONY: spare-map
+SPARE_MAP_RUN ?= 12a
+spare-map: $(B1_BUILD)/final/weevil.def $(B1_BUILD)/plan/edits.tcl
+	$(PYTHON) scripts/spare_map.py --def $< --plan $(B1_BUILD)/plan/plan.txt --run $(SPARE_MAP_RUN) --out doc/spare_map.rst
+
+# the patched bench in the four-state simulator, every run of A0's and the B1 reset tests, each also
+# from random start states
+.PHONY: b1-bench-four-state
+B1_BENCH_TESTS := decision_reset decision_reset_min
+b1-bench-four-state: $(B1_SRC)/patched.txt
+	sed -e 's|^rtl/|$(B1_SRC)/rtl/|' -e 's|^tb/|$(B1_SRC)/tb/|' tb/weevil_tb.f > $(B1_SRC)/weevil_tb.f
+	BENCH_FILES=$(B1_SRC)/weevil_tb.f BENCH_EXTRA="$(B1_BENCH_TESTS)" $(SIMULATOR_BENCH) $(B1_BUILD)/simulator

@@ -12,7 +12,8 @@ PIN_ORDER = $(shell sed -n 's/^set pin_order_file \(.*\)/\1/p' $(CHECKS_SETUP))
 # every check against broken copies of the placed design
 check-scripts:
 	$(PYTHON) scripts/test_checks.py --def $(PLACED_DEF) --setup $(CHECKS_SETUP) \
-	  --slack $(dir $(PLACED_DEF))slack.txt --out $(CHECKS_BUILD)/selftest --jobs 3
+	  --slack $(dir $(PLACED_DEF))slack.txt --out $(CHECKS_BUILD)/selftest --jobs 3 \
+	  --equiv-netlists "$(EQUIV_NETLISTS)" $(B1_CONTAIN_CASES)
 
 # targets that sign-off does not measure
 check-targets: check-vt check-count check-pin-order check-floorplan

@@ -246,7 +246,7 @@ def trace_clock(netlist, net, input_nets, memo):
     return ("~" if flipped else "") + port
 
 
-def trace_chains(netlist, count, prefix, limit):
+def trace_chains(netlist, count, prefix, limit, spare_prefix=None):
     errors = list(netlist.errors)
     input_nets = {netlist.net(bit): bit for bit in netlist.inputs}
     owner = {}
@@ -317,11 +317,16 @@ def trace_chains(netlist, count, prefix, limit):
             continue
         chains.append((index, next(iter(clocks)), len(flops), inversions, flops))
 
+    # spare flops stand apart: on no chain, and never on one
     scan_flops = [name for name, cell in netlist.cells.items() if cell.startswith(prefix)]
-    outside = [name for name in scan_flops if name not in owner]
+    spares = [name for name in scan_flops if spare_prefix and name.startswith(spare_prefix)]
+    chained_spares = [name for name in spares if name in owner]
+    if chained_spares:
+        errors.append(f"{len(chained_spares)} spare flops on a chain, such as {chained_spares[0]}")
+    outside = [name for name in scan_flops if name not in owner and name not in spares]
     if outside:
         errors.append(f"{len(outside)} scan flops on no chain, such as {outside[0]}")
-    return chains, len(scan_flops), errors
+    return chains, len(scan_flops) - len(spares), errors
 
 
 def read_stitch_report(path):
@@ -375,6 +380,7 @@ def main():
     parser.add_argument("--setup", required=True, help="flow settings with scan_chains, scan_chain_limit and scan_master_prefix")
     parser.add_argument("--stitch-report", required=True, help="chains as the stitch wrote them")
     parser.add_argument("--out", required=True, help="table of chains for the shift testbench")
+    parser.add_argument("--spares", help="name prefix of spare flops, which are counted apart and on no chain")
     arguments = parser.parse_args()
 
     setup = read_setup(arguments.setup)
@@ -386,7 +392,9 @@ def main():
     except (ValueError, IndexError) as error:
         sys.exit(f"scan_chains: {arguments.netlist}: {error}")
     chains, flops, errors = trace_chains(netlist, int(setup["scan_chains"]), setup["scan_master_prefix"],
-                                         int(setup["scan_chain_limit"]))
+                                         int(setup["scan_chain_limit"]), arguments.spares)
+    spares = sum(1 for name, cell in netlist.cells.items()
+                 if arguments.spares and name.startswith(arguments.spares) and cell.startswith(setup["scan_master_prefix"]))
     try:
         errors += compare_order(chains, read_stitch_report(arguments.stitch_report))
     except (OSError, ValueError) as error:
@@ -403,7 +411,8 @@ def main():
         for chain in chains:
             table.write("{} {} {} {}\n".format(*chain[:4]))
     lengths = [chain[2] for chain in chains]
-    print(f"scan_chains: {len(chains)} chains, {flops} scan flops, {min(lengths)} to {max(lengths)} a chain")
+    spare_note = f", {spares} spare flops apart" if arguments.spares else ""
+    print(f"scan_chains: {len(chains)} chains, {flops} scan flops, {min(lengths)} to {max(lengths)} a chain{spare_note}")
     return 0
 
 

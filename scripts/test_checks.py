@@ -540,6 +540,15 @@ def build_cases(arguments, folder):
 
     spare_netlist, spare_master = spare_on_chain()
 
+    # the chain trace with spares apart: the placed netlist passes, a spare flop at the head of a chain fails
+    def trace(candidate, name):
+        return [PYTHON, f"{SCRIPTS}/scan_chains.py", candidate, "--setup", setup, "--stitch-report", stitch,
+                "--out", os.path.join(folder, f"{name}_chains.txt"), "--spares", "spare_"]
+
+    add("scan chains", "placed netlist, spares apart", trace(netlist, "spares_none"), None)
+    add("scan chains", "a spare flop at the head of chain 0", trace(spare_netlist, "spares_chained"),
+        r"^error: 1 spare flops on a chain")
+
     def add_spares(design):
         x, y = die[2] // 2, die[3] // 2
         design.add_components([f"    - spare_check_tie TIELOx1_ASAP7_75t_R + PLACED ( {x} {y} ) N ;\n",

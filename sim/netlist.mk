@@ -15,6 +15,8 @@ SCAN_STITCH_REPORT ?= $(or $(BUILD),build)/weevil/cts/scan_chains.txt
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_SHIFT_BENCH ?= tb/scan_shift_tb.sv
 RESET_X_BENCH ?= tb/reset_x_tb.sv
+# name prefix of spare flops, which stand on no chain
+SCAN_SPARES ?=
 
 .PHONY: scan-shift reset-x
 
@@ -25,7 +27,7 @@ scan-shift:
 	@mkdir -p $(NETSIM_BUILD)/scan_shift
 	rm -f $(NETSIM_BUILD)/scan_shift/chains.txt
 	$(PYTHON) scripts/scan_chains.py $(NETLIST) --setup $(NETSIM_SETUP) --stitch-report $(SCAN_STITCH_REPORT) \
-	  --out $(NETSIM_BUILD)/scan_shift/chains.txt
+	  --out $(NETSIM_BUILD)/scan_shift/chains.txt $(if $(SCAN_SPARES),--spares $(SCAN_SPARES))
 	CELL_MODELS=$(CELL_MODELS) $(NETLIST_SIM) $(NETSIM_BUILD)/scan_shift scan_shift_tb $(SCAN_SHIFT_BENCH) $(NETLIST) \
 	  +chains=$(NETSIM_BUILD)/scan_shift/chains.txt
 

@@ -30,6 +30,14 @@ set connections {}
 foreach net [$block getNets] {
   dict set connections [$net getName] [net_pins $net]
 }
+set pin_nets {}
+foreach inst [$block getInsts] {
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL"} {
+      dict set pin_nets [$inst getName]/[[$pin getMTerm] getName] [[$pin getNet] getName]
+    }
+  }
+}
 
 # every B0 cell is locked while the new ones are legalized
 set locked {}
@@ -41,6 +49,15 @@ foreach inst [$block getInsts] {
 }
 
 source $::env(PATCH_EDITS)
+
+# nets that the sweep left without pins
+set emptied {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    lappend emptied [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
 global_connect
 detailed_placement
 foreach name $locked {
@@ -68,6 +85,19 @@ set removed {}
 dict for {name record} $before {
   if {[$block findInst $name] eq "NULL"} {
     lappend removed $name
+  }
+}
+set reconnected {}
+dict for {pin net} $pin_nets {
+  lassign [split $pin /] name terminal
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set now [[$inst findITerm $terminal] getNet]
+  set now [expr {$now eq "NULL" ? "none" : [$now getName]}]
+  if {$now ne $net} {
+    lappend reconnected [list $pin $net $now]
   }
 }
 
@@ -98,6 +128,10 @@ set channel [open $reports/changes.txt w]
 puts $channel "cells added [llength $added]"
 puts $channel "cells removed [llength $removed]"
 puts $channel "nets to route again [llength $reroute]"
+puts $channel "nets removed [llength $emptied]"
+foreach item [lsort -index 0 $reconnected] {
+  puts $channel "reconnected [join $item { }]"
+}
 foreach name [lsort $added] {
   set inst [$block findInst $name]
   set kind [expr {[string match spare_* $name] ? "spare" : "logic"}]
