@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against the requirements by working concrete cases through it: frames in ordinary operation, limits, errors and mode changes, and the budgets recomputed from the figures of the plan. Each row below is a fault that a case showed, with its fix and the test or run that covers it. Rows R1 to R12 come from the first pass over the plan, S1 to S5 from a second pass, and T1 to T5 from a pass over the plan for B0 and the hand-off, read against run 08c.
+The plan was checked against the requirements by working concrete cases through it: frames in ordinary operation, limits, errors and mode changes, and the budgets recomputed from the figures of the plan. Each row below is a fault that a case showed, with its fix and the test or run that covers it. Rows R1 to R12 come from the first pass over the plan, S1 to S5 from a second pass, T1 to T5 from a pass over the plan for B0 and the hand-off, read against run 08c, and U1 to U5 from a pass over the plan for B1, read against B0 run 11a and release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,28 @@ The plan was checked against the requirements by working concrete cases through 
      - low
      - The ``[frozen]`` start of B0 is the A0 DEF written beside the final database.
      - sign-off's frozen check on B0
+   * - U1
+     - Synthesis of the patched RTL may name a decision flop by another cell kind (a synchronous clear), so a copy that pairs registers by full name finds no B0 partner for the 90 changed registers. Only D cones would be copied, and the pin that opens ``u_decision_gate`` is in none, so a decision held with ``dec_ready`` low through reset keeps the gate shut and the old beat.
+     - high
+     - Registers are paired by their RTL name without the cell-kind suffix. Each B0 flop keeps its instance, place, clock, scan pins and chain position, and only D is reconnected. The gate's test enable (``scan_en | rst``) is named in the patch's list of changed pins, so its cone is copied too.
+     - bench run ``core_reset,decision_reset`` (held decision of each kind), the B1 netlist proof against the patched sources (``make b1-equiv``), the change-list and chain checks of ``make check-b1``, and the scan shift on the B1 netlist
+   * - U2
+     - Holding the ``core_rst_n`` port alone leaves ``u_reset.core_rst`` free in the start state of a proof of B1 against B0. From core_rst 1 with a held decision, B1 clears the decision registers and B0 keeps them, so the proof cannot pass.
+     - medium
+     - ``u_reset.core_rst`` is tied to 0 in copies of both netlists, and B1 is proved equal to B0 there. The proof against the patched sources is the full check.
+     - ``make b1-contain``, seen to fail in ``make check-scripts`` on a B1 copy with one decision bit's clear left on another reset and on one with a D pin moved
+   * - U3
+     - A configuration copied from B0 names design.json, so the sign-off's RTL check compares the B1 netlist with the frozen sources and fails, and the bench, coverage and mutant checks never see the clear.
+     - medium
+     - B1 names its own design file, which lists the patched sources that make writes under build/ before any B1 run, CI included.
+     - the B1 sign-off's bench, coverage, mutant and RTL checks, and the B1 bench in the four-state simulator (29 runs)
+   * - U4
+     - About 400 spare cells in 40 to 50 modules bring as many spare flops. Scan flops on no chain fail the chain trace, and plain flops would add an unscanned flop when a later fix uses one.
+     - medium
+     - Spare flops are scan flops named ``spare_*`` with CLK, D, SE and SI on the module's tie-low net, left free of dont_touch. The chain trace counts them apart and fails on a spare flop in a chain.
+     - the chain trace and scan shift on the B1 netlist (32 chains, 44 spare flops apart), and the spare-on-chain cases of ``make check-scripts``
+   * - U5
+     - ``core_block`` asserts asynchronously and ``core_rst_early`` samples it, so an assertion inside the setup window of the first timed stage moves the clear from the third edge to the fourth. The SRAM write window of the specification has the same gap.
+     - low
+     - The clearing edge and the SRAM window are counted as the release is, from the next edge when the assertion misses the setup time of the first timed stage.
+     - bench runs ``decision_reset`` and ``decision_reset_min`` check the clear at the third edge. A simulation without delays cannot place an assertion inside the setup window, so that case rests on the wording and on the timed path from the reset synchronizer into the first stage, which the sign-off's slack check covers

@@ -377,6 +377,36 @@ Nothing else changes. The logic is frozen, and the B0 netlist must be equivalent
      - +261.6
      - +5.2
 
+Revision B1
+-----------
+
+B1 is a stepping of B0 in the same outline, with the same pins, supply straps, M7 bands, clocks, resets and port budgets. It differs from B0 in two ways.
+
+- ``dec_data``, ``dec_metric``, ``dec_tag`` and ``dec_status`` read exactly 0 from the third rising edge of ``core_clk`` after ``core_rst_n`` is asserted until the first decision after release (the interface document, Resets). A consumer that registers them without ``dec_valid`` and a four-state simulation of the chip see 0 after reset instead of X. ``dec_valid``, ``llr_ready`` and every other output are as in B0, and ``fabric_rst_n`` does not touch the decision outputs.
+- 44 spare modules of nine cells each are in the base layers for a later fix in metal only. Each has a tie-low cell (``spare_N_tie``), a scan flop ``spare_N_0`` (SDFHx1, with CLK, D, SE and SI on the tie net, on no chain and no clock net) and seven gates ``spare_N_1`` to ``spare_N_7`` (NAND2x1, NAND2x1, NOR2x1, NOR2x1, INVx2, AOI21x1, OAI21x1), whose inputs are on the tie net and whose outputs are open. A fix takes a gate's inputs off the tie net and routes its output. The spare flop is clocked by joining its CLK to a leaf net of the clock tree, and a flop that is used must then be stitched into a chain or listed as unscanned.
+
+B1 run 12a, an ECO on B0 run 11a, moves no B0 cell. Its sign-off gives the timing below. The hand-off views of B1 are built as those of A0 and B0 (``make handoff LEVEL=weevil_b1``).
+
+.. list-table:: Routed slack of B1, run 12a
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+   * - SS
+     - +13.5
+     - +20.1
+   * - TT
+     - +207.4
+     - +10.6
+   * - FF
+     - +259.0
+     - +5.2
+
+The modules stand on a grid of 26 by 20 um over the standard-cell area, with one more at the centre of each block of control logic. Places are the span of the module's cells in um from the die origin.
+
+.. include:: spare_map.rst
+
 Estimates
 ---------
 

@@ -16,7 +16,7 @@ gds = "$b1/final/weevil.gds"
 [frozen]
 start = "$b0/final/weevil.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "B1 clears the decision registers with the core reset and seeds spare cells, so logic and netlist change by design."
+reason = "B1 changes the logic by design, so only the pins, their order and the outline are held here, and the project's comparison with B0 holds the rest. It adds the copied cones of the 91 changed pins (eco_0 to eco_216: the D pins of u_front.u_egress.dec_data, dec_metric_q, dec_tag and dec_status, which take the core reset's clear, and the SE pin of u_front.u_egress.u_decision_gate.u_cell, which opens the gate during reset) and 44 spare modules (spare_0 to spare_43, each a tie-low cell, an SDFHx1 and seven gates) for later fixes in metal. It removes the 174 B0 gates of the old cones that the reconnection leaves without loads, each named in the comparison. No B0 cell moves."
 
 [[mode]]
 name = "func"
