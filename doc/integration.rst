@@ -385,7 +385,7 @@ B1 is a stepping of B0 in the same outline, with the same pins, supply straps, M
 - ``dec_data``, ``dec_metric``, ``dec_tag`` and ``dec_status`` read exactly 0 from the third rising edge of ``core_clk`` after ``core_rst_n`` is asserted until the first decision after release (the interface document, Resets). A consumer that registers them without ``dec_valid`` and a four-state simulation of the chip see 0 after reset instead of X. ``dec_valid``, ``llr_ready`` and every other output are as in B0, and ``fabric_rst_n`` does not touch the decision outputs.
 - 44 spare modules of nine cells each are in the base layers for a later fix in metal only. Each has a tie-low cell (``spare_N_tie``), a scan flop ``spare_N_0`` (SDFHx1, with CLK, D, SE and SI on the tie net, on no chain and no clock net) and seven gates ``spare_N_1`` to ``spare_N_7`` (NAND2x1, NAND2x1, NOR2x1, NOR2x1, INVx2, AOI21x1, OAI21x1), whose inputs are on the tie net and whose outputs are open. A fix takes a gate's inputs off the tie net and routes its output. The spare flop is clocked by joining its CLK to a leaf net of the clock tree, and a flop that is used must then be stitched into a chain or listed as unscanned.
 
-B1 run 12a, an ECO on B0 run 11a, moves no B0 cell. Its sign-off gives the timing below. The hand-off views of B1 are built as those of A0 and B0 (``make handoff LEVEL=weevil_b1``).
+B1 run 12a, an ECO on B0 run 11a, moves no B0 cell. Its sign-off gives the timing below, and its power (275.8 mW at TT, an estimate) and IR drop (1.62%) are those of A0 to the figures given. The hand-off views of B1 are built as those of A0 and B0 (``make handoff LEVEL=weevil_b1``), and the FF clock-to-output of ``dec_valid`` in its model lies within 0.61 ps of the block's own timing (``make check-handoff``).
 
 .. list-table:: Routed slack of B1, run 12a
    :header-rows: 1
@@ -394,13 +394,13 @@ B1 run 12a, an ECO on B0 run 11a, moves no B0 cell. Its sign-off gives the timin
      - setup (ps)
      - hold (ps)
    * - SS
-     - +13.5
-     - +20.1
+     - +13.6
+     - +19.7
    * - TT
-     - +207.4
+     - +209.5
      - +10.6
    * - FF
-     - +259.0
+     - +260.8
      - +5.2
 
 The modules stand on a grid of 26 by 20 um over the standard-cell area, with one more at the centre of each block of control logic. Places are the span of the module's cells in um from the die origin.

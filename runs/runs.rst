@@ -256,9 +256,9 @@ The RTL is frozen at commit e0c1679, its last change, from run 08c on: the first
      - 51.8%
      - 10_hold_and_clock.rst
    * - 10e
-     - 56340f6, ff34961, 4efe797
+     - 56340f6, ff34961, 4efe797, 8ac3091
      - 8
-     - GDS from a clean checkout; whole sign-off stopped by memory beside B0's at 56340f6, OPEN on the die-area goal alone at ff34961; SIGNOFF PASS at 4efe797 with the locked die-area goal of the outline derived again (same layout, signoff_10e.txt); release bars PASS at 84a66b1, release 1.0 (release_10e.txt)
+     - GDS from a clean checkout; whole sign-off stopped by memory beside B0's at 56340f6, OPEN on the die-area goal alone at ff34961; SIGNOFF PASS at 4efe797 with the locked die-area goal of the outline derived again; release bars PASS at 84a66b1, release 1.0 (release_10e.txt); SIGNOFF PASS again at 8ac3091, same DEF (signoff_10e.txt)
      - 71,049
      - 82,698
      - +13.6
@@ -269,9 +269,9 @@ The RTL is frozen at commit e0c1679, its last change, from run 08c on: the first
      - 51.8%
      - 10_hold_and_clock.rst
    * - 11a
-     - 56340f6, ff34961, 4efe797
+     - 56340f6, ff34961, 4efe797, 8ac3091
      - 8
-     - B0 ECO on run 10e to GDS; whole sign-off OPEN on the die-area goal alone at 56340f6 and ff34961, SIGNOFF PASS at 4efe797 (same layout, signoff_11a.txt); release bars PASS at 84a66b1, release 1.0 (release_11a.txt)
+     - B0 ECO on run 10e to GDS; whole sign-off OPEN on the die-area goal alone at 56340f6 and ff34961, SIGNOFF PASS at 4efe797; release bars PASS at 84a66b1, release 1.0 (release_11a.txt); SIGNOFF PASS again at 8ac3091, same DEF (signoff_11a.txt)
      - 71,049
      - 82,699 (0 moved, 1 added)
      - +13.6
@@ -281,3 +281,16 @@ The RTL is frozen at commit e0c1679, its last change, from run 08c on: the first
      - 0
      - 57.5% (B0)
      - 11_b0.rst
+   * - 12a
+     - 8ac3091
+     - 8
+     - B1 functional ECO on run 11a to GDS; whole sign-off SIGNOFF PASS (signoff_12a.txt)
+     - 71,061
+     - 83,138 (0 moved, 613 added, 174 removed)
+     - +13.6
+     - 0
+     - +5.2 ps at FF
+     - not run (incremental)
+     - 0
+     - 57.7% (B0 outline)
+     - 12_b1.rst

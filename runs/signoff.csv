@@ -31,3 +31,19 @@ weevil_b0,setup_slack_ns,0.013616
 weevil_b0,synth_cells,71049
 weevil_b0,timed_endpoints,101936
 weevil_b0,wire_length_um,1.13217e+06
+weevil_b1,bench_cycles_per_frame,2045.65
+weevil_b1,bench_lanes,8
+weevil_b1,cell_area_um2,14518.7
+weevil_b1,core_area_um2,50790.3
+weevil_b1,die_area_um2,52773.7
+weevil_b1,excepted_endpoints,1282
+weevil_b1,exceptions,21
+weevil_b1,frame_cycles_at_16_lanes,1022.83
+weevil_b1,hold_slack_ns,0.005192
+weevil_b1,max_delays_ns,3.029
+weevil_b1,period_ns,0.952
+weevil_b1,power_mw,275.808
+weevil_b1,setup_slack_ns,0.013562
+weevil_b1,synth_cells,71061
+weevil_b1,timed_endpoints,101937
+weevil_b1,wire_length_um,1.13538e+06
