@@ -110,3 +110,4 @@ The whole sign-off of each revision passed: A0 (run 10e) with 28 checks, B0 (run
 
 Not checked: a ``core_rst_n`` assertion inside the setup window of the first timed stage (a simulation without delays cannot place one), and the power-up clear in the sign-off's Verilator runs, which start from zeros; the four-state simulator's runs from X and from random starts cover the latter.
 
+On a clean checkout of commit bd76854, the release commit of release 1.1, with the build of that ``make signoff``, ``signoff run signoff/weevil_b1.toml --release`` ended in SIGNOFF PASS with 30 checks passed and the record matched (1,196 s, ``runs/release_12a.txt``). ``make handoff`` and ``make check-handoff`` for B1 passed on the same checkout, with the FF clock-to-output of ``dec_valid`` in the model within 0.61 ps of the block's timing.

@@ -284,7 +284,7 @@ The RTL is frozen at commit e0c1679, its last change, from run 08c on: the first
    * - 12a
      - 8ac3091
      - 8
-     - B1 functional ECO on run 11a to GDS; whole sign-off SIGNOFF PASS (signoff_12a.txt)
+     - B1 functional ECO on run 11a to GDS; whole sign-off SIGNOFF PASS at 8ac3091 (signoff_12a.txt); release bars PASS at bd76854, release 1.1 (release_12a.txt)
      - 71,061
      - 83,138 (0 moved, 613 added, 174 removed)
      - +13.6
