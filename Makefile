@@ -9,13 +9,15 @@ KLAYOUT_PYTHON ?= python3
 -include flow/weevil.mk
 -include flow/weevil_b0.mk
 -include flow/weevil_b1.mk
+-include flow/weevil_b1_fast.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/b0_checks.mk
 -include scripts/b1_checks.mk
+-include scripts/fast_checks.mk
 -include sim/netlist.mk
 
-.PHONY: cases check-cases lint bench early check-place check-final signoff-timing bench-four-state ci ci-function ci-layout ci-early ci-a0-final ci-a0-routed ci-a0-timing ci-a0-checks ci-b0 ci-b0-checks ci-b1 signoff
+.PHONY: cases check-cases lint bench early check-place check-final signoff-timing bench-four-state ci ci-function ci-layout ci-early ci-a0-final ci-a0-routed ci-a0-timing ci-a0-checks ci-b0 ci-b0-checks ci-b1 ci-b1-checks ci-fast signoff
 
 # test vectors from the reference model
 cases:
@@ -64,6 +66,7 @@ ci:
 ci-function: check-cases bench-four-state b1-bench-four-state
 	signoff run signoff/weevil.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	signoff run signoff/weevil_b1.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_b1
+	signoff run signoff/weevil_b1_fast.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_fast
 
 ci-layout:
 	$(MAKE) -j1 place check-place check-scripts
@@ -98,24 +101,39 @@ ci-b0-checks:
 	signoff run signoff/weevil_b0.toml -j $(SIGNOFF_CORES) -D a0=$(BUILD)/weevil -D b0=$(BUILD)/weevil_b0 \
 	  --early $(BUILD)/weevil_b0/final/weevil.def --out $(BUILD)/signoff/early_b0
 
+# B1's checks beside the fast grade's ECO on the B1 database
 ci-b1:
 	$(MAKE) -j1 b1-gds THREADS=6
+	$(MAKE) -j2 ci-b1-checks ci-fast
+
+ci-b1-checks:
 	$(MAKE) -j1 check-b1 b1-equiv b1-contain b1-netlist-sim
 	signoff run signoff/weevil_b1.toml -j $(SIGNOFF_CORES) -D b0=$(BUILD)/weevil_b0 -D b1=$(BUILD)/weevil_b1 \
 	  --early $(BUILD)/weevil_b1/final/weevil.def --out $(BUILD)/signoff/early_b1
+
+# the fast grade to GDS, its timing in four sessions side by side, its checks and early sign-off
+ci-fast:
+	$(MAKE) -j1 check-fast-sources fast-gds THREADS=6
+	$(MAKE) -j4 fast-start fast-timing THREADS=2
+	$(MAKE) -j1 fast-compare fast-equiv fast-equiv-b1 fast-netlist-sim fast-picture
+	signoff run signoff/weevil_b1_fast.toml -j $(SIGNOFF_CORES) -D b1=$(BUILD)/weevil_b1 -D fast=$(BUILD)/weevil_b1_fast \
+	  --early $(BUILD)/weevil_b1_fast/final/weevil.def --out $(BUILD)/signoff/early_fast
 
 # Both levels from the sources to GDS, the whole sign-off of each in turn, then every own
 # check, each run to its end. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: gds b0-gds b1-gds
-	$(MAKE) -k -j1 signoff-weevil signoff-weevil_b0 signoff-weevil_b1; verdicts=$$?; \
+signoff: gds b0-gds b1-gds fast-gds
+	$(MAKE) -k -j1 signoff-weevil signoff-weevil_b0 signoff-weevil_b1 signoff-weevil_b1_fast; verdicts=$$?; \
 	$(MAKE) -k check-final check-targets check-scripts cts routed-timing equiv-final scan-shift reset-x \
 	  check-b0 b0-compare b0-equiv b0-netlist-sim check-b1 b1-equiv b1-contain b1-netlist-sim b1-bench-four-state \
+	  check-fast-sources fast-start fast-timing fast-equiv fast-equiv-b1 fast-netlist-sim fast-picture \
 	  DEF=$(BUILD)/weevil/final/weevil.def NETLIST=$(BUILD)/weevil/final/weevil.v; checks=$$?; \
-	test $$verdicts -eq 0 -a $$checks -eq 0
+	$(MAKE) -k fast-compare FAST_B1_SIGNOFF=$(BUILD)/signoff/weevil_b1/report.json \
+	  FAST_SIGNOFF=$(BUILD)/signoff/weevil_b1_fast/report.json; compare=$$?; \
+	test $$verdicts -eq 0 -a $$checks -eq 0 -a $$compare -eq 0
 
-.PHONY: signoff-weevil signoff-weevil_b0 signoff-weevil_b1
+.PHONY: signoff-weevil signoff-weevil_b0 signoff-weevil_b1 signoff-weevil_b1_fast
 signoff-weevil:
 	signoff run signoff/weevil.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/weevil
 
@@ -127,6 +145,11 @@ signoff-weevil_b0:
 signoff-weevil_b1: b1-src
 	signoff run signoff/weevil_b1.toml $(SIGNOFF_FLAGS) -D b0=$(BUILD)/weevil_b0 -D b1=$(BUILD)/weevil_b1 \
 	  --out $(BUILD)/signoff/weevil_b1
+
+# the fast grade's bench at 870 ps, on B1's patched sources
+signoff-weevil_b1_fast: b1-src
+	signoff run signoff/weevil_b1_fast.toml $(SIGNOFF_FLAGS) -D b1=$(BUILD)/weevil_b1 -D fast=$(BUILD)/weevil_b1_fast \
+	  --out $(BUILD)/signoff/weevil_b1_fast
 
 # the bench in the four-state simulator, and from random start states
 bench-four-state:

@@ -13,6 +13,8 @@ HANDOFF_FLOW := flow/handoff
 HANDOFF_DB := $(HANDOFF_FROM)/final/weevil.odb
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
+# the fast grade's constraints differ from B1's in the core period
+HANDOFF_SDC_DIR ?= $(if $(filter weevil_b1_fast,$(LEVEL)),sdc_b1_fast,sdc)
 
 HANDOFF_VIEWS := weevil.gds weevil.lef weevil.v weevil.spef \
   $(foreach corner,$(HANDOFF_CORNERS),weevil_$(corner).spef weevil_$(corner).lib) \
@@ -58,8 +60,9 @@ $(HANDOFF_DIR)/weevil_%.spef: $(HANDOFF_DIR)/weevil.spef
 	ln -sf $(<F) $@
 
 # each mode's constraints, resolved on the routed layout at every corner and written out
-$(HANDOFF_DIR)/weevil_%.sdc: $(HANDOFF_DIR)/weevil.spef $(HANDOFF_DB) $(HANDOFF_SCRIPTS) $(HANDOFF_FLOW)/constraints.tcl
-	HANDOFF_MODE_SDC=sdc/$*.sdc HANDOFF_SPEF=$< HANDOFF_SDC=$@ \
+$(HANDOFF_DIR)/weevil_%.sdc: $(HANDOFF_DIR)/weevil.spef $(HANDOFF_DB) $(HANDOFF_SCRIPTS) $(HANDOFF_FLOW)/constraints.tcl \
+    $(wildcard $(HANDOFF_SDC_DIR)/*.sdc)
+	HANDOFF_MODE_SDC=$(HANDOFF_SDC_DIR)/$*.sdc HANDOFF_SPEF=$< HANDOFF_SDC=$@ \
 	  $(HANDOFF_ENV) $(call handoff_measure,constraints $*,constraints_$*) \
 	  $(call layout_run,$(HANDOFF_FLOW)/constraints.tcl,$(HANDOFF_LOG)/constraints_$*.log) > /dev/null \
 	  || (tail -5 $(HANDOFF_LOG)/constraints_$*.log; rm -f $@; false)

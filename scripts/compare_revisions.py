@@ -327,10 +327,13 @@ def revision_note():
         commit = subprocess.run(["git", "-C", here, "rev-parse", "--short", "HEAD"], capture_output=True,
                                 text=True, check=True).stdout.strip()
         dirty = subprocess.run(["git", "-C", here, "status", "--porcelain", "--untracked-files=no"],
-                               capture_output=True, text=True, check=True).stdout.strip()
+                               capture_output=True, text=True, check=True).stdout.rstrip()
     except (OSError, subprocess.CalledProcessError):
         return "no known commit"
-    return f"commit {commit}" + (" with uncommitted changes" if dirty else "")
+    if not dirty:
+        return f"commit {commit}"
+    paths = sorted(line[3:].split(" -> ")[-1] for line in dirty.splitlines() if line.strip())
+    return f"commit {commit} with uncommitted changes in {', '.join(paths)}"
 
 
 def table(title, header, rows):
