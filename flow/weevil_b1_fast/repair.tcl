@@ -116,8 +116,9 @@ note_step start
 # Vt swaps by path, worst first: every cell on the worst path of each endpoint that misses the
 # margin, its capturing register too, goes one Vt faster, RVT to LVT first. Only then do the
 # paths that still miss take SLVT. The tool's own Vt pass works the single worst path and ends
-# when that one cannot gain, while the eight lanes' adder trees fail alike (first trial: 97 swaps
-# for 527 failing ends), so the swaps are chosen here and the tool sizes and buffers after them.
+# when that one cannot gain, while the eight lanes' adder trees fail alike (first trial: 97
+# cells swapped with 573 ends failing), so the swaps are chosen here and the tool sizes and
+# buffers after them.
 set spare_names {}
 foreach inst $spares {
   dict set spare_names [$inst getName] 1
