@@ -278,3 +278,38 @@ The decision registers (``dec_data``, ``dec_metric_q``, ``dec_tag``, ``dec_statu
 A later fix in metal only needs spare cells already in the base layers. They are about 0.5% of the placed cells, 413 at B0's 82,699, and come in modules of nine cells: a tie-low cell, one scan flop (SDFHx1) and seven gates (two NAND2x1, two NOR2x1, INVx2, AOI21x1 and OAI21x1), which cover an inverter, a gated enable, a mux and a small decode. That gives 46 modules. They stand on a regular grid of 26 um in x and 20 um in y, every second row offset by half a pitch, 6 um inside the die, and a grid point inside a macro footprint grown by 3 um is dropped. On the B0 die that leaves 32 grid modules. Control logic is where late fixes land, so each of its 12 blocks (egress, ingress, rank, generator store, the two sides of the crossing, reset, engine, recovery, re-encoder, selector and pattern reader) gets one more module at the centre of its own cells. The 44 modules hold 396 cells (0.48%). Spare gates are dont_touch, so that repair never sizes or removes them. The spare flops are not, because a dont_touch flop stops the clock tree tool. Their clock, D, SE and SI are tied low, so they are on no chain and on no clock net, and the chain trace counts them apart. Each module's place, cells and instance names are in the integration notes.
 
 With 217 cone cells in, 174 gates swept and the spares, B1 places 83,139 standard cells, and its utilization stays within the 58% of the B0 outline.
+
+Fast grade of B1
+----------------
+
+The fast grade is B1 with ``core_clk`` at 870 ps (1.15 GHz) in the func mode, for carriers whose control channel needs a shorter decoding latency. Logic, outline, pins, macros, supply grid, M7 bands, scan chains, spare modules, clock tree and the port budgets in picoseconds are B1's. It is made as a timing ECO on the routed B1 database by Vt swaps, sizing and buffering alone, so A0, B0 and B1 are rebuilt unchanged by the same make. The module keeps the name ``weevil``, and a chip uses one grade for all four instances.
+
+The constraints are B1's with the core period replaced wherever B1 uses it: the clock, the one-period bound of each clock-domain crossing and of the ``core_rst_n`` assertion, and the inside share of the ``fabric_rst_n`` bound (1,125 + 870 ps). They are written by ``scripts/fast_sources.py`` into ``sdc_b1_fast/``, which also writes ``design_b1_fast.json``, B1's design file with the core period at 0.870 ns. The SRAMs make the same accesses per cycle, so the IR analysis counts their power scaled by 952/870 (1.65 mW for a 64x64 or 128x64 macro, 3.29 mW for a 256x64 or 64x256 macro).
+
+At SS the 870 ps period less 30 ps of uncertainty, about 45 ps of derate, 80 ps of clock-to-output and 30 ps of setup leaves about 685 ps of logic, 65 ps less than at 952 ps. The ports keep their budgets in picoseconds, so the inside share shrinks by 82 ps on each core port: 490 ps on the LLR stream and 395 ps on the decision stream. The routed B1 layout, timed at 870 ps on sign-off's extraction, misses setup at 527 endpoints by up to 68.4 ps: 250 in the pattern reader's entry registers, 114 in the engine and its recovery, 88 in the lanes' adder trees, 39 in the selector and 35 in the egress. Of the 1,519 cells on their worst paths 14% are RVT, 41% LVT and 45% SLVT, against 84% RVT over the whole layout. The worst path is a lane's adder tree, twelve FAx1 stages with an INVx1 driving 13.6 fF at 151 ps of slew, so Vt swaps alone do not reach it and sizing must follow. The port and macro paths keep their slack: ``dec_valid`` out +28.4 ps, the decision gate's enable from ``dec_ready`` +29.9 ps and the worst macro write-data input +15.3 ps, all at SS.
+
+.. list-table:: ECO steps of the fast grade
+   :header-rows: 1
+
+   * - step
+     - what is done
+   * - start
+     - the routed B1 database before fill, extracted by sign-off's extractor
+   * - held cells
+     - every cell that drives a clock net and every clock net dont_touch, every ``spare_*`` cell dont_touch and locked
+   * - Vt swaps
+     - every cell on the worst path of each endpoint under the 5 ps setup margin, its capturing register included, from RVT to LVT, then from LVT to SLVT on the paths that still miss, up to 30% SLVT
+   * - sizing, buffering
+     - setup repair by sizing, then by buffering, with the logic, pins and registers held
+   * - hold
+     - buffering at SS and FF with A0's 5 ps margin, in the layout constraints, which time the scan hops with ``scan_en`` free
+   * - placement
+     - added and resized cells legalized, every other cell locked, at most 20% of the standard cells moved
+   * - routing
+     - nets whose pins changed or moved lose their wires and are routed again, then extraction
+   * - rounds
+     - the same steps again on the new extraction until every view meets both margins
+   * - final
+     - fill, checks, netlist, chain trace and GDS as in B0, then the hand-off views at 870 ps
+
+The setup repair's own Vt pass was not used. It works the single worst path and stops when that path cannot gain, while the eight lanes' adder trees fail alike, and on the first trial it swapped 97 cells while 573 endpoints failed in its own count. Registers take Vt swaps but are not sized, so no clock pin moves and no clock net is routed again. Swapping a register shortens its clock-to-output into the next register's scan input, which is timed in the shift mode, so hold is repaired with the scan hops timed and the comparison with B1 lists the shift-mode hold of every swapped register.

@@ -137,3 +137,9 @@ fast-picture: $(FAST_BUILD)/final/eco_cells.png
 $(FAST_BUILD)/final/eco_cells.png: $(FAST_BUILD)/final/weevil.def $(B1_BUILD)/final/weevil.def scripts/eco_picture.py
 	$(KLAYOUT_PYTHON) scripts/eco_picture.py --reference $(B1_BUILD)/final/weevil.def --def $< --setup $(WEEVIL_SETUP) \
 	  --title "fast grade of B1: cells that the timing ECO changed, over the routed layout" --out $@
+
+# the fast grade's layout and ECO pictures of the run that the README quotes, copied into runs/
+.PHONY: record-fast-pictures
+record-fast-pictures: $(FAST_BUILD)/final/weevil.gds $(FAST_BUILD)/final/eco_cells.png
+	cp $(FAST_BUILD)/final/weevil.png runs/fast_layout.png
+	cp $(FAST_BUILD)/final/eco_cells.png runs/fast_eco_cells.png

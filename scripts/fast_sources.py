@@ -1,17 +1,6 @@
 #!/usr/bin/env python3
-"""Write the fast grade's constraints and design file from B1's.
+"""Writes the fast grade's constraints and design file from B1's, with core_clk at 870 ps."""
 
-The fast grade of B1 differs from B1 in the core_clk period alone (870 ps in place of 952 ps).
-Every constraint file of sdc/ is copied into sdc_b1_fast/; where B1's constraints use the core
-period, as the clock's period, as the one-period bound of each clock-domain crossing and of the
-core_rst_n assertion, and as the inside share of the fabric_rst_n bound, the number is replaced.
-Port budgets in picoseconds outside the block (380, 475 and 1,125 ps) stay. design_b1_fast.json
-is design_b1.json with the core_clk period and target in ns.
-
-Each replacement is counted by file, and a count other than the expected one fails, so that a
-new use of the period in sdc/ cannot be carried over unseen. With --check the files are compared
-with what would be written, and any difference fails.
-"""
 import argparse
 import difflib
 import pathlib
@@ -21,7 +10,9 @@ import sys
 B1_PERIOD_PS = 952
 FAST_PERIOD_PS = 870
 
-# where B1's constraints use the core period, by file; every other file must not hold 952
+# B1's uses of the core period, by file: the clock, the one-period bounds of the crossings and of
+# the core_rst_n assertion, and the inside share of the fabric_rst_n bound. Port budgets stay in ps.
+# A count other than this fails, so that a new use of the period in sdc/ is not carried over unseen.
 EXPECTED = {
     "functional.sdc": 1,  # create_clock core_clk
     "crossings.sdc": 7,  # the seven one-period crossing bounds

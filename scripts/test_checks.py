@@ -2,6 +2,7 @@
 """Run each of the project's checks on broken copies of a placed design and expect it to fail."""
 
 import argparse
+import json
 import os
 import re
 import shlex
@@ -578,6 +579,200 @@ def build_cases(arguments, folder):
         r"^MISS\s+routed again with unchanged pins away from the change, not listed\s+1")
     add("b1 compare", f"net {routed_net} routed with unchanged pins, listed",
         compare_b1(rerouted, reroutes=text_copy("b1_allowed", [routed_net])), None)
+
+    # The fast grade, a timing ECO on B1, here on the B0 cut with two spare cells. The core_clk net,
+    # the clock gate outputs and one buffer's output net stand for the clock tree, which the placed
+    # design does not have yet. Surveys, change lists and sign-off reports are written for the cases.
+    clock_buffer, buffer_master = re.match(
+        r"^\s*- (\w+) (BUFx\d+_ASAP7_75t_R) ", base.lines[base.find(r"^\s*- \w+ BUFx\d+_ASAP7_75t_R \+ PLACED ", "COMPONENTS")]
+    ).groups()
+    resized_master = "BUFx2_ASAP7_75t_R" if buffer_master == "BUFx4_ASAP7_75t_R" else "BUFx4_ASAP7_75t_R"
+    swap_register, swap_master = re.match(
+        r"^\s*- (\S+) (\S+) ", base.lines[base.find(r"^\s*- \S+ SDFHx\d_ASAP7_75t_R \+ PLACED ", "COMPONENTS")]).groups()
+    swap_plain = swap_register.replace("\\", "")
+    swap_new = swap_master.replace("_ASAP7_75t_R", "_ASAP7_75t_L")
+
+    def clock_nets(design):
+        start, end = design.section("NETS")
+        first = start + 1
+        marked = 0
+        for index in range(start + 1, end):
+            if not design.lines[index].rstrip().endswith(";"):
+                continue
+            text = " ".join(design.lines[first:index + 1])
+            if "( PIN core_clk )" in text or " GCLK )" in text or f"( {clock_buffer} Y )" in text:
+                if "+ USE SIGNAL ;" not in design.lines[index]:
+                    raise CaseError(f"net at line {index} does not end with its use")
+                design.lines[index] = design.lines[index].replace("+ USE SIGNAL ;", "+ USE CLOCK ;")
+                marked += 1
+            first = index + 1
+        if marked < 3:
+            raise CaseError(f"only {marked} nets marked as clock nets")
+
+    def fast(*edits):
+        return cut(add_spares, clock_nets, *edits)
+
+    def resize_buffer(design):
+        index = design.find(rf"^\s*- {clock_buffer} {buffer_master} ", "COMPONENTS")
+        design.lines[index] = design.lines[index].replace(f" {buffer_master} ", f" {resized_master} ", 1)
+
+    def swap_vt(design):
+        index = design.find(rf"^\s*- {re.escape(swap_register)} ", "COMPONENTS")
+        design.lines[index] = design.lines[index].replace(f" {swap_master} ", f" {swap_new} ", 1)
+
+    def clock_pin_off(design):
+        index = design.find(r"^\s*- core_clk \( PIN core_clk \)", "NETS")
+        design.lines[index], count = re.subn(r" \( \S+ CLK \)", "", design.lines[index], count=1)
+        if not count:
+            raise CaseError("no flop clock pin on the first line of the core_clk net")
+
+    def drop_strap(design):
+        design.lines[design.find(r"^\s+NEW M\d ", "SPECIALNETS")] = ""
+
+    def chain_table(name, swap=False):
+        lines = open(stitch).read().splitlines()
+        if swap:
+            first, second = lines[2].split(), lines[3].split()
+            lines[2], lines[3] = f"  0 {second[1]} {first[2]}", f"  1 {first[1]} {second[2]}"
+        return text_copy(name, lines)
+
+    def surveys(name, lead=0.0, skew=52.0, holds=None, missing=None, garbled=False):
+        folder_path = os.path.join(folder, name)
+        os.makedirs(folder_path, exist_ok=True)
+        for corner in ("SS", "FF"):
+            for mode in ("func", "shift"):
+                if (corner, mode) == missing:
+                    continue
+                late = lead if (corner, mode) == ("SS", "func") else 0.0
+                wide = skew if (corner, mode) == ("FF", "func") else 52.0
+                lines = ["clock       corner check    WNS (ps)   TNS (ps)   ends"]
+                lines += [f"{clock:11} {corner:6} {check:6} {value:10.2f} {0.0:10.2f} {0:6d}"
+                          for clock in ("core_clk", "fabric_clk") for check, value in (("max", 12.5), ("min", 6.25))]
+                lines += ["layout check", f"mode {mode}, corner {corner}, drivers without parasitics 0", "",
+                          f"clock core_clk flops 200 min 100.00 mean 120.00 max {100 + wide:.2f} skew {wide:.2f}"
+                          if not garbled else "clock core_clk flops 200 min 100.00 mean 120.00",
+                          f"macro_clock core_clk u_engine.g_bank[0].u_rf.u_macro/rclk arrival {30 - late:.2f} "
+                          f"lead {90 + late:.2f}",
+                          "macro_clock core_clk u_front.u_genstore.g_gen_ram[0].u_ram.u_macro/clk arrival 32.00 lead 88.00",
+                          "", "clock fabric_clk flops 20 min 40.00 mean 42.00 max 45.00 skew 5.00"]
+                if holds is not None:
+                    slack = holds.get(corner, 3.5)
+                    listed = [] if slack is None else [f"launch_hold {swap_plain} {slack:.2f} u_check.next$_DFF_P_/SI"]
+                    lines += listed + [f"launch_hold_registers {len(listed)} of 1 listed cells"]
+                with open(os.path.join(folder_path, f"survey_{corner}_{mode}.txt"), "w") as out:
+                    out.write("\n".join(lines) + "\nStartpoint: check\n")
+        return folder_path
+
+    def signoff_report(name, power, period, drops):
+        path = os.path.join(folder, f"{name}.json")
+        usage = [{"name": "total", "status": "pass", "text": f"{power} mW on the run test=workload, mode func, corner TT"},
+                 {"name": "period/core_clk", "status": "pass",
+                  "text": f"the workload test=workload runs core_clk at {period} ns, and the mode func signs it off "
+                          f"at {period} ns"}]
+        drop = [{"name": f"drop/{net}", "status": "pass", "text": f"{value} % (at most 3), 10 mV at check (1, 1)"}
+                for net, value in drops.items()]
+        with open(path, "w") as out:
+            json.dump({"verdict": "PARTIAL", "name": name, "figures": {"power_mw": power},
+                       "checks": {"power": {"status": "pass", "items": usage}, "ir": {"status": "pass", "items": drop}}},
+                      out)
+        return path
+
+    fast_b1 = def_copy("fast_b1", fast())
+    b1_chains = chain_table("fast_b1_chains")
+    start_surveys = surveys("fast_start")
+    plain_surveys = surveys("fast_plain")
+    fast_unchanged = text_copy("fast_no_changes", ["setup margin 5 ps, hold margin 5 ps", "cells Vt-swapped 0"])
+    swap_changes = text_copy("fast_swap_changes", ["setup margin 5 ps, hold margin 5 ps", "cells Vt-swapped 1",
+                                                   f"swapped {swap_register} {swap_master} {swap_new}"])
+
+    def compare_fast(definition, chains=b1_chains, fast_surveys=plain_surveys, changes=fast_unchanged, signoff=None,
+                     start=start_surveys, waive=None):
+        command = [PYTHON, f"{SCRIPTS}/compare_fast.py", "--b1", fast_b1, "--fast", definition, "--b1-chains", b1_chains,
+                   "--fast-chains", chains, "--start-surveys", start, "--fast-surveys", fast_surveys,
+                   "--setup", os.path.join(SCRIPTS, "..", "flow", "weevil_b1_fast", "setup.tcl"),
+                   "--checks-setup", setup, "--a0", arguments.def_path,
+                   "--pending", os.path.join(folder, "pending_none"), "--changes", changes]
+        if signoff:
+            command += ["--b1-signoff", signoff[0], "--fast-signoff", signoff[1]]
+        if waive:
+            command += ["--waive-skew", waive]
+        return command
+
+    b1_signoff = signoff_report("fast_b1_signoff", 275.8, 0.952, {"VDD": 1.62, "VSS": 1.6049})
+    swapped = def_copy("fast_swapped", fast(swap_vt))
+    add("fast compare", "B1 against itself, power not compared", compare_fast(fast_b1), None)
+    add("fast compare", "B1 against itself, with both sign-off reports",
+        compare_fast(fast_b1, signoff=(b1_signoff, signoff_report("fast_signoff", 281.2, 0.87, {"VDD": 1.66, "VSS": 1.64}))),
+        None)
+    add("fast compare", "the fast grade's sign-off report without IR drop",
+        compare_fast(fast_b1, signoff=(b1_signoff, signoff_report("fast_signoff_no_ir", 281.2, 0.87, {}))),
+        r"^MISS\s+sign-off power and IR reports read\s+1 of 2")
+    add("fast compare", "a spare flop one site east", compare_fast(def_copy("fast_spare", fast(move_cell(r"^\s*- spare_check_flop ")))),
+        r"^MISS\s+spare cells off their B1 place, orientation or master\s+1")
+    add("fast compare", f"clock buffer {clock_buffer} resized to {resized_master}",
+        compare_fast(def_copy("fast_clock_buffer", fast(resize_buffer))), r"^MISS\s+clock tree cells off their B1 master or place\s+1")
+    add("fast compare", "a flop clock pin taken off core_clk", compare_fast(def_copy("fast_clock_pin", fast(clock_pin_off))),
+        r"^MISS\s+clock nets other than B1's in pins\s+1")
+    add("fast compare", "ahb_hwdata[0] 0.108 um east", compare_fast(def_copy("fast_pin", fast(nudge_north))),
+        r"^MISS\s+pins off their B1 shape, place or net\s+1")
+    add("fast compare", "two flops of chain 0 swapped in the chain table",
+        compare_fast(fast_b1, chains=chain_table("fast_swapped_chains", swap=True)),
+        r"^MISS\s+chains other than B1's in clock, flops or order\s+1")
+    add("fast compare", "every fourth standard cell one site west", compare_fast(def_copy("fast_moved", fast(move_quarter))),
+        r"^MISS\s+standard cells moved\s+\d+, 2[45]\.")
+    add("fast compare", "a NAND2 added", compare_fast(def_copy("fast_nand", fast(add_nand))), r"^MISS\s+cells added, other\s+1")
+    add("fast compare", "every second RVT cell renamed to SLVT", compare_fast(def_copy("fast_slvt", fast(more_slvt))),
+        r"^MISS\s+SLVT share of the standard cells")
+    add("fast compare", "a supply strap segment dropped", compare_fast(def_copy("fast_strap", fast(drop_strap))),
+        r"^MISS\s+supply nets against B1's")
+    add("fast compare", "a macro clock lead 3 ps longer at SS", compare_fast(fast_b1, fast_surveys=surveys("fast_lead", lead=3.0)),
+        r"^MISS\s+macro clock leads changed by more than 2 ps\s+1")
+    add("fast compare", "core_clk flop skew 61 ps at FF", compare_fast(fast_b1, fast_surveys=surveys("fast_skew", skew=61.0)),
+        r"^MISS\s+flop skew over 60 ps\s+1")
+    wide_surveys = surveys("fast_skew_both", skew=61.0)
+    add("fast compare", "core_clk flop skew 61 ps at FF in B1 and the fast grade, waived",
+        compare_fast(fast_b1, fast_surveys=wide_surveys, start=wide_surveys, waive="B1's tree, kept as it is"), None)
+    add("fast compare", "core_clk flop skew 52 ps in B1 and 61 ps in the fast grade at FF, waived",
+        compare_fast(fast_b1, fast_surveys=surveys("fast_skew_moved", skew=61.0), waive="B1's tree, kept as it is"),
+        r"^MISS\s+flop skew changed from B1 by over 2 ps\s+1")
+    add("fast compare", "the fast grade's survey at FF in shift mode missing",
+        compare_fast(fast_b1, fast_surveys=surveys("fast_missing", missing=("FF", "shift"))), r"^MISS\s+surveys read\s+7 of 8")
+    add("fast compare", "a clock line without its skew", compare_fast(fast_b1, fast_surveys=surveys("fast_garbled", garbled=True)),
+        r"^MISS\s+surveys read\s+4 of 8")
+    add("fast compare", f"{swap_plain} swapped to LVT, 3.5 ps of shift hold",
+        compare_fast(swapped, fast_surveys=surveys("fast_hold", holds={}), changes=swap_changes), None)
+    add("fast compare", f"{swap_plain} swapped to LVT, -3.5 ps of shift hold at SS",
+        compare_fast(swapped, fast_surveys=surveys("fast_hold_negative", holds={"SS": -3.5}), changes=swap_changes),
+        r"^MISS\s+negative launch holds of swapped registers\s+1")
+    add("fast compare", f"{swap_plain} swapped to LVT, no launch hold in the surveys",
+        compare_fast(swapped, fast_surveys=surveys("fast_hold_none", holds={"SS": None, "FF": None}), changes=swap_changes),
+        r"^MISS\s+swapped registers, shift-mode launch holds read")
+    add("fast compare", f"{swap_plain} swapped to LVT, not in the change list",
+        compare_fast(swapped, fast_surveys=surveys("fast_hold_unlisted", holds={}), changes=fast_unchanged),
+        r"^MISS\s+change list claims not borne out\s+1")
+
+    # the fast grade's constraints: written from a copy of sdc/ with one more use of the period, and
+    # the committed copy held to a generator run with one line changed
+    project = os.path.join(SCRIPTS, "..")
+    sources = os.path.join(folder, "fast_sources")
+    shutil.rmtree(sources, ignore_errors=True)
+    shutil.copytree(os.path.join(project, "sdc"), os.path.join(sources, "sdc"))
+    shutil.copy(os.path.join(project, "design_b1.json"), sources)
+    subprocess.run([PYTHON, f"{SCRIPTS}/fast_sources.py", "--root", project, "--out", sources], check=True,
+                   stdout=subprocess.DEVNULL)
+    with open(os.path.join(sources, "sdc", "ahb.sdc"), "a") as out:
+        out.write("set_max_delay 952 -from [get_ports ahb_hsel]\n")
+    edited = os.path.join(sources, "sdc_b1_fast", "resets.sdc")
+    with open(edited) as text:
+        lines = text.read().replace("[expr {1125 + 870}]", "[expr {1125 + 952}]")
+    with open(edited, "w") as out:
+        out.write(lines)
+    add("fast sources", "the committed constraints and design file", [PYTHON, f"{SCRIPTS}/fast_sources.py", "--root", project,
+        "--check"], None)
+    add("fast sources", "a further use of 952 ps in sdc/ahb.sdc", [PYTHON, f"{SCRIPTS}/fast_sources.py", "--root", sources,
+        "--out", os.path.join(sources, "written")], r"sdc/ahb.sdc uses 952 1 times, expected 0")
+    add("fast sources", "the fabric reset bound left at 952 ps in a copy", [PYTHON, f"{SCRIPTS}/fast_sources.py", "--root",
+        project, "--out", sources, "--check"], r"1 files differ")
 
     # Containment with core_rst held at 0, on B1 against B0 where given, else on the placed netlist.
     # The clear from core_rst_n stands for a clear left on a reset that the held register does not reach.

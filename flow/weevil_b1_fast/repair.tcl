@@ -1,7 +1,3 @@
-# One round of the fast grade's timing ECO on a routed database: sign-off's extraction, setup
-# repair at SS by Vt swaps (to LVT, then to SLVT), sizing and buffering, hold repair at SS and FF,
-# legalization of the cells that changed footprint, and routing of the nets that they touch.
-# Logic, the clock tree, the spare cells and every wire of an unchanged net stay as they are.
 source $::env(FLOW_SETUP)
 set flow_dir [file dirname [info script]]
 source $flow_dir/../lib/common.tcl
@@ -295,7 +291,8 @@ if {[llength $moved] > $fast_move_limit * $standard} {
   error "fast: [llength $moved] of $standard standard cells moved, over the limit of [expr {100 * $fast_move_limit}]%"
 }
 
-# nets whose pins changed, moved or changed shape lose their wires and are routed again
+# nets whose pins changed, moved or changed shape lose their wires and are routed again. The
+# router may still move wires of other nets to make way, and the comparison with B1 counts them.
 set touched {}
 foreach name [concat $added $resized $moved] {
   foreach pin [[$block findInst $name] getITerms] {

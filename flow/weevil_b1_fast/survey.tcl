@@ -1,6 +1,3 @@
-# Times one layout at one corner in one mode, from sign-off's extraction, and writes what the fast
-# grade's run record needs: slack by clock, failing setup endpoints by unit, the Vt mix of the
-# cells on their worst paths, and the port and macro paths that the plan names.
 source $::env(FLOW_SETUP)
 set flow_dir [file dirname [info script]]
 source $flow_dir/../lib/common.tcl
