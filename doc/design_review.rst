@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against the requirements by working concrete cases through it: frames in ordinary operation, limits, errors and mode changes, and the budgets recomputed from the figures of the plan. Each row below is a fault that a case showed, with its fix and the test or run that covers it. Rows R1 to R12 come from the first pass over the plan, S1 to S5 from a second pass, T1 to T5 from a pass over the plan for B0 and the hand-off, read against run 08c, and U1 to U5 from a pass over the plan for B1, read against B0 run 11a and release 1.0.
+The plan was checked against the requirements by working concrete cases through it: frames in ordinary operation, limits, errors and mode changes, and the budgets recomputed from the figures of the plan. Each row below is a fault that a case showed, with its fix and the test or run that covers it. Rows R1 to R12 come from the first pass over the plan, S1 to S5 from a second pass, T1 to T5 from a pass over the plan for B0 and the hand-off, read against run 08c, U1 to U5 from a pass over the plan for B1, read against B0 run 11a and release 1.0, and V1 to V6 from a pass over the plan for the fast grade of B1, read against B1 run 12a and release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,33 @@ The plan was checked against the requirements by working concrete cases through 
      - low
      - The clearing edge and the SRAM window are counted as the release is, from the next edge when the assertion misses the setup time of the first timed stage.
      - bench runs ``decision_reset`` and ``decision_reset_min`` check the clear at the third edge. A simulation without delays cannot place an assertion inside the setup window, so that case rests on the wording and on the timed path from the reset synchronizer into the first stage, which the sign-off's slack check covers
+   * - V1
+     - The IR analysis copied from B1 counts each SRAM at its power at 1.05 GHz (1.5 or 3 mW). At 870 ps the SRAMs make the same accesses per cycle and draw 952/870 times as much, about 8 mW more over the 45 macros, which the analysis would not see while the cells' share grows too.
+     - medium
+     - The fast grade's limits count 1.65 mW for a 64x64 or 128x64 macro and 3.29 mW for a 256x64 or 64x256 macro, the B1 figures scaled by 952/870 and rounded up.
+     - the IR and power checks of the fast grade's sign-off, reported beside B1's in the comparison with B1 (``make fast-compare``)
+   * - V2
+     - A clock-tree cell that is sized or swapped below the split of the macro and register trees moves the macro clock lead, on which hold at every macro input rests. A faster macro branch at SS costs the worst macro write-data input its setup margin, about 15 ps at 870 ps, and a faster register branch at FF costs hold at every macro pin below it.
+     - medium
+     - Every cell that drives a clock net, and every clock net, is dont_touch through the ECO, and the registers are not sized, so no clock pin moves. The frozen table keeps the clock tree.
+     - the sign-off's frozen check (``clock_tree``), and the clock-tree rows of the comparison with B1: cells, places and masters, flop spread, and the lead at each of the 62 macro clock pins at SS and FF
+   * - V3
+     - A Vt swap on a launching register shortens its clock-to-output into the next register's scan input, a hop that only the shift mode times, and a swap moves hold at SS too, where cell delays are about twice those at FF. Hold repaired at FF in the func mode alone can leave these hops short.
+     - medium
+     - Hold is repaired at SS and FF with the layout constraints, which leave ``scan_en`` free and so time every scan hop, and the rounds end only when the func and shift modes both hold with A0's 5 ps margin at SS and FF. The comparison lists the shift-mode hold of the paths from every swapped register.
+     - the sign-off's slack check in both modes at every corner, and the shift-mode hold rows of the comparison with B1
+   * - V4
+     - The fast grade's finish has no hand-off views of its own, so a chip would pair its GDS with B1's netlist, parasitics, Liberty and 952 ps constraints. LVS then fails at every changed cell, and timing and power are those of another layout.
+     - medium
+     - The fast grade is a hand-off target with its own netlist, SPEF, Liberty at each corner, constraints by mode at 870 ps, GDS and LEF. It keeps the module name ``weevil``, so a chip uses one grade for all four instances.
+     - ``make handoff LEVEL=weevil_b1_fast`` and ``make check-handoff LEVEL=weevil_b1_fast``, and the fast grade's section of the integration notes
+   * - V5
+     - Legalization may move up to 20% of the cells, and the spare modules stand in free sites near control logic where upsized cells need room, so they could drift off the spare-cell map that a later fix in metal relies on.
+     - low
+     - Every ``spare_*`` cell is dont_touch and locked through the ECO, and only added and resized cells may move in legalization.
+     - the spare check of the comparison with B1, seen to fail in ``make check-scripts`` with one spare moved
+   * - V6
+     - A minimum length of ``core_rst_n`` counted in core cycles would cover less time at the faster clock.
+     - none
+     - None needed. The specification states the minimum in time, 10 ns, which is 11.5 cycles at 870 ps, and the bench takes the core period from the design file.
+     - the bench's reset runs at 870 ps in the fast grade's sign-off (``core_reset,decision_reset`` and ``reset_min,decision_reset_min``)

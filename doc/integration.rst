@@ -407,6 +407,15 @@ The modules stand on a grid of 26 by 20 um over the standard-cell area, with one
 
 .. include:: spare_map.rst
 
+Fast grade of B1
+----------------
+
+The fast grade is B1 with ``core_clk`` at 870 ps (1.15 GHz). Its ports, pins, outline, supply straps, M7 bands, resets, behaviour, scan chains and spare modules are B1's, and so are the port budgets in picoseconds (the table above). Only the time inside the block shrinks, by 82 ps on each core port. ``fabric_clk`` stays at 2,500 ps and the shift mode at 10 ns. The module keeps the name ``weevil``, so a chip uses one grade for all four instances, and the two grades' GDS, netlists and views must not be mixed in one chip.
+
+The grade has hand-off views of its own, built as those of B1 (``make handoff LEVEL=weevil_b1_fast`` into ``build/handoff/weevil_b1_fast/``): netlist, SPEF at each corner, Liberty at SS, TT and FF, each written in a session of its own, constraints by mode with ``core_clk`` at 870 ps, GDS and LEF. ``make check-handoff LEVEL=weevil_b1_fast`` reads them back, finds both clocks at their periods in every mode and corner, and the FF clock-to-output of ``dec_valid`` in the model within 0.62 ps of the block's own timing.
+
+The grade differs from B1 in cells only: 954 cells swapped to a faster Vt (543 of them scan flops), 85 resized, 281 buffers and inverters added, 29 moved and 703 nets routed again, all on data paths (runs/13_fast.rst). The clock tree is B1's cell for cell, so the mean flop insertion delay that the views take as the block's clock latency is within a picosecond of B1's. Leakage and switching grow with the swaps, and the power and IR drop of the sign-off are given below.
+
 Estimates
 ---------
 

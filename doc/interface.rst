@@ -20,7 +20,7 @@ All ports are active high unless the name ends in ``_n``. The stream and decisio
      - in
      - 1
      -
-     - datapath clock, 1.05 GHz
+     - datapath clock, 1.05 GHz, or 1.15 GHz in the fast grade
    * - ``fabric_clk``
      - in
      - 1
@@ -103,6 +103,24 @@ All ports are active high unless the name ends in ``_n``. The stream and decisio
      - chain outputs, low until the chains are stitched
 
 Every output is driven from a flop. A transfer takes place on a rising edge of the port's clock at which both valid and ready are high. ``llr_ready`` and ``dec_valid`` are also low while the core domain is in reset.
+
+A0, B0 and B1 are specified with ``core_clk`` at 952 ps and the fast grade of B1 at 870 ps. The fast grade is B1 in every other respect, with the same ports, registers, behaviour and module name, so one grade serves all instances of a chip. The port budgets outside the block stay in picoseconds in both grades, so only the time inside the block shrinks.
+
+.. list-table:: Clocks by grade
+   :header-rows: 1
+
+   * - grade
+     - ``core_clk``
+     - ``fabric_clk``
+     - shift mode, both clocks
+   * - A0, B0, B1
+     - 952 ps (1.05 GHz)
+     - 2,500 ps (400 MHz)
+     - 10 ns
+   * - fast grade of B1
+     - 870 ps (1.15 GHz)
+     - 2,500 ps (400 MHz)
+     - 10 ns
 
 Codes
 -----
@@ -445,10 +463,10 @@ The decision outputs after a core reset differ between revisions.
      - ``dec_data``, ``dec_metric``, ``dec_tag``, ``dec_status``
    * - A0, B0
      - not reset: unknown from power-up until the first decision. Through a core reset they keep the last beat loaded before the reset reached the core logic, until the first decision after release
-   * - B1
+   * - B1 and its fast grade
      - exactly 0 from the third rising edge of ``core_clk`` after ``core_rst_n`` is asserted until the first decision after release, which they carry from the cycle in which ``dec_valid`` rises
 
-In B1 the third edge is counted as the SRAM window is: an assertion that misses the setup time of the first timed stage at an edge is counted from the next edge, so the outputs then read 0 from the fourth. Before that edge they may still show the old beat, but ``dec_valid`` is already low. ``dec_valid``, ``llr_ready`` and every other output behave in B1 as in A0 and B0. ``fabric_rst_n`` does not reach the decision outputs in any revision, so a fabric reset alone leaves them as they are. The 10 ns minimum length of ``core_rst_n`` covers the three edges at ``core_clk`` of 1.05 GHz.
+In B1 the third edge is counted as the SRAM window is: an assertion that misses the setup time of the first timed stage at an edge is counted from the next edge, so the outputs then read 0 from the fourth. Before that edge they may still show the old beat, but ``dec_valid`` is already low. ``dec_valid``, ``llr_ready`` and every other output behave in B1 as in A0 and B0. ``fabric_rst_n`` does not reach the decision outputs in any revision, so a fabric reset alone leaves them as they are. The 10 ns minimum length of ``core_rst_n`` covers the three edges at ``core_clk`` of 1.05 GHz, and at the fast grade's 1.15 GHz.
 
 Events of decisions that leave while ``fabric_rst_n`` is asserted are lost, and an event within three core cycles of its assertion or release may be lost or kept.
 
