@@ -160,7 +160,7 @@ The plan was checked against the requirements by working concrete cases through 
    * - V3
      - A Vt swap on a launching register shortens its clock-to-output into the next register's scan input, a hop that only the shift mode times, and a swap moves hold at SS too, where cell delays are about twice those at FF. Hold repaired at FF in the func mode alone can leave these hops short.
      - medium
-     - Hold is repaired at SS and FF with the layout constraints, which leave ``scan_en`` free and so time every scan hop, and the rounds end only when the func and shift modes both hold with A0's 5 ps margin at SS and FF. The comparison lists the shift-mode hold of the paths from every swapped register.
+     - Hold is repaired to A0's 5 ps margin at SS and FF in every round, with the layout constraints, which leave ``scan_en`` free and so time every scan hop. The fast grade's timing is then read in both modes at SS and FF, and the comparison lists the shift-mode hold of the paths from every swapped register.
      - the sign-off's slack check in both modes at every corner, and the shift-mode hold rows of the comparison with B1
    * - V4
      - The fast grade's finish has no hand-off views of its own, so a chip would pair its GDS with B1's netlist, parasitics, Liberty and 952 ps constraints. LVS then fails at every changed cell, and timing and power are those of another layout.

@@ -308,7 +308,7 @@ At SS the 870 ps period less 30 ps of uncertainty, about 45 ps of derate, 80 ps 
    * - routing
      - nets whose pins changed or moved lose their wires and are routed again, then extraction
    * - rounds
-     - the same steps again on the new extraction until every view meets both margins
+     - a second round of the same steps on the new extraction, for whatever the first left under the margins
    * - final
      - fill, checks, netlist, chain trace and GDS as in B0, then the hand-off views at 870 ps
 

@@ -294,3 +294,42 @@ The RTL is frozen at commit e0c1679, its last change, from run 08c on: the first
      - 0
      - 57.7% (B0 outline)
      - 12_b1.rst
+   * - 13a
+     - working copy before 6c6251d
+     - 8
+     - fast grade trial on run 12a at 870 ps, the setup repair's own Vt pass, one round to routing; stopped, 89 endpoints failing
+     - 71,061
+     - 83,783 (35 moved, 645 added)
+     - -14.9 (flow)
+     - -378.0 (flow)
+     - +5.2 ps at FF (flow)
+     - not run (incremental)
+     - 0
+     - not measured
+     - 13_fast.rst
+   * - 13b
+     - working copy before 6c6251d
+     - 8
+     - as 13a with the area price for period at 20; no more Vt swaps, setting dropped
+     - 71,061
+     - 84,542 (51 moved, 1,404 added)
+     - -15.5 (flow)
+     - -234.2 (flow)
+     - +5.2 ps at FF (flow)
+     - not run (incremental)
+     - 0
+     - not measured
+     - 13_fast.rst
+   * - 13c
+     - 2e2b51d
+     - 8
+     - fast grade of B1 on run 12a at 870 ps, Vt swaps by path, sizing, buffering, to GDS; whole sign-off SIGNOFF PASS at 2e2b51d (signoff_13c.txt)
+     - 71,061
+     - 83,419 (29 moved, 281 added, 85 resized, 954 Vt-swapped)
+     - +5.2
+     - 0
+     - +5.3 ps at FF
+     - not run (incremental)
+     - 0
+     - 57.8% (B0 outline)
+     - 13_fast.rst

@@ -47,3 +47,19 @@ weevil_b1,setup_slack_ns,0.013562
 weevil_b1,synth_cells,71061
 weevil_b1,timed_endpoints,101937
 weevil_b1,wire_length_um,1.13538e+06
+weevil_b1_fast,bench_cycles_per_frame,2045.65
+weevil_b1_fast,bench_lanes,8
+weevil_b1_fast,cell_area_um2,14547.4
+weevil_b1_fast,core_area_um2,50790.3
+weevil_b1_fast,die_area_um2,52773.7
+weevil_b1_fast,excepted_endpoints,1282
+weevil_b1_fast,exceptions,21
+weevil_b1_fast,frame_cycles_at_16_lanes,1022.83
+weevil_b1_fast,hold_slack_ns,0.005256
+weevil_b1_fast,max_delays_ns,2.865
+weevil_b1_fast,period_ns,0.87
+weevil_b1_fast,power_mw,301.706
+weevil_b1_fast,setup_slack_ns,0.005247
+weevil_b1_fast,synth_cells,71061
+weevil_b1_fast,timed_endpoints,101937
+weevil_b1_fast,wire_length_um,1.13637e+06
