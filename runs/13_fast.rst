@@ -154,7 +154,7 @@ The full comparison with B1 is ``runs/fast_comparison.rst``. The router moved wi
 Sign-off
 --------
 
-Run 13c is the fast grade built by ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 2e2b51d with an empty build folder, whose fast-grade DEF is byte for byte that of the development build (sha256 036cad0d...). Its whole sign-off ended in SIGNOFF PASS with 29 checks passed and antenna, rebuilt, levels and faults not applicable (``runs/signoff_13c.txt``).
+Run 13c is the fast grade built by ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 2e2b51d with an empty build folder, whose fast-grade DEF is byte for byte that of the development build (sha256 036cad0d...). Its whole sign-off ended in SIGNOFF PASS with 29 checks passed and antenna, rebuilt, levels and faults not applicable (``runs/signoff_13c.txt``). On a clean checkout of commit 449262a, which records it, the release bars passed with 30 checks (``runs/release_13c.txt``), and that commit is release 1.2.
 
 .. list-table:: Sign-off of run 13c
    :header-rows: 1

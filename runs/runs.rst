@@ -323,7 +323,7 @@ The RTL is frozen at commit e0c1679, its last change, from run 08c on: the first
    * - 13c
      - 2e2b51d
      - 8
-     - fast grade of B1 on run 12a at 870 ps, Vt swaps by path, sizing, buffering, to GDS; whole sign-off SIGNOFF PASS at 2e2b51d (signoff_13c.txt)
+     - fast grade of B1 on run 12a at 870 ps, Vt swaps by path, sizing, buffering, to GDS; whole sign-off SIGNOFF PASS at 2e2b51d (signoff_13c.txt); release bars PASS at 449262a, release 1.2 (release_13c.txt)
      - 71,061
      - 83,419 (29 moved, 281 added, 85 resized, 954 Vt-swapped)
      - +5.2
