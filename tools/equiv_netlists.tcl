@@ -2,17 +2,17 @@ source $::env(FLOW_SETUP)
 
 proc usage {} {
   puts stderr "usage: equiv_netlists.tcl --golden NETLIST --candidate NETLIST --work DIR\
-    \[--tie REGISTER=0|1\]... \[--budget SECONDS\] \[--threads N\] \[--label TEXT\]"
+    \[--tie REGISTER=0|1\]... \[--free REGISTER\]... \[--budget SECONDS\] \[--threads N\] \[--label TEXT\]"
   exit 4
 }
 
-set options [dict create --tie {} --budget 900 --threads 4 --label netlists]
+set options [dict create --tie {} --free {} --budget 900 --threads 4 --label netlists]
 if {[llength $argv] % 2} {
   usage
 }
 foreach {key value} $argv {
-  if {$key eq "--tie"} {
-    dict lappend options --tie $value
+  if {$key in {--tie --free}} {
+    dict lappend options $key $value
   } elseif {$key in {--golden --candidate --work --budget --threads --label}} {
     dict set options $key $value
   } else {
@@ -108,6 +108,28 @@ proc tie_register {netlist path register value} {
   string cat [string range $netlist 0 [expr {$last - 1}]] $assigns [string range $netlist $last end]
 }
 
+# A register whose next state may differ: its flop's D pin is cut from its cone and given an input
+# port of its own, the same in both netlists, so that every other point is still compared.
+proc free_register {netlist path register port} {
+  set name [quote_pattern $register]
+  set found [regexp -all -indices -inline "\n\\s*\\S+\\s+\\\\?${name}(\\\$\\S*)?\\s+\\(" $netlist]
+  if {[llength $found] != 2} {
+    error "[expr {[llength $found] / 2}] flops of register $register in $path, expected exactly one"
+  }
+  set start [lindex $found 0 0]
+  set end [string first ";" $netlist $start]
+  set instance [string range $netlist $start $end]
+  if {[regsub {\.D\([^()]*\)} $instance ".D($port)" instance] != 1} {
+    error "the flop of register $register in $path has no D pin"
+  }
+  set netlist [string replace $netlist $start $end $instance]
+  set header_end [string first ");" $netlist]
+  set netlist [string replace $netlist $header_end $header_end ",\n    $port)"]
+  set declaration [string first "\n" $netlist [string first ");" $netlist]]
+  puts "freed the D pin of $register in $path as input $port"
+  string cat [string range $netlist 0 $declaration] " input $port;\n" [string range $netlist [expr {$declaration + 1}] end]
+}
+
 foreach {side key} {golden --golden candidate --candidate} {
   set path [dict get $options $key]
   set channel [open $path]
@@ -120,6 +142,11 @@ foreach {side key} {golden --golden candidate --candidate} {
       exit 4
     }
     set netlist [tie_register $netlist $path $register $value]
+  }
+  set index 0
+  foreach register [dict get $options --free] {
+    set netlist [free_register $netlist $path $register free_d_$index]
+    incr index
   }
   set channel [open $work/in/$side.v w]
   puts -nonewline $channel $netlist

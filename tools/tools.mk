@@ -25,3 +25,7 @@ SIMULATOR_BENCH = bash tools/simulator_bench.sh
 
 # gate-level runs of a netlist in the four-state simulator, with the kit's cell models
 NETLIST_SIM = bash tools/netlist_sim.sh
+EQUIV_NETLISTS_SCRIPT = tools/equiv_netlists.tcl
+
+# the layout tool's check of wiring by metal, which the B2 ECO runs on its spliced layout
+export FLOW_WIRING_CHECK := tools/wiring.tcl
