@@ -10,11 +10,14 @@ KLAYOUT_PYTHON ?= python3
 -include flow/weevil_b0.mk
 -include flow/weevil_b1.mk
 -include flow/weevil_b1_fast.mk
+-include flow/weevil_b2.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/b0_checks.mk
 -include scripts/b1_checks.mk
 -include scripts/fast_checks.mk
+-include scripts/b2_bench.mk
+-include scripts/skew.mk
 -include sim/netlist.mk
 
 .PHONY: cases check-cases lint bench early check-place check-final signoff-timing bench-four-state ci ci-function ci-layout ci-early ci-a0-final ci-a0-routed ci-a0-timing ci-a0-checks ci-b0 ci-b0-checks ci-b1 ci-b1-checks ci-fast signoff

@@ -104,7 +104,7 @@ All ports are active high unless the name ends in ``_n``. The stream and decisio
 
 Every output is driven from a flop. A transfer takes place on a rising edge of the port's clock at which both valid and ready are high. ``llr_ready`` and ``dec_valid`` are also low while the core domain is in reset.
 
-A0, B0 and B1 are specified with ``core_clk`` at 952 ps and the fast grade of B1 at 870 ps. The fast grade is B1 in every other respect, with the same ports, registers, behaviour and module name, so one grade serves all instances of a chip. The port budgets outside the block stay in picoseconds in both grades, so only the time inside the block shrinks.
+A0, B0, B1 and B2 are specified with ``core_clk`` at 952 ps and the fast grade of B1 at 870 ps. The fast grade is B1 in every other respect, with the same ports, registers, behaviour and module name, so one grade serves all instances of a chip. B2 differs from B1 only in the ``ID`` and ``SKIPS`` registers. The port budgets outside the block stay in picoseconds in both grades, so only the time inside the block shrinks.
 
 .. list-table:: Clocks by grade
    :header-rows: 1
@@ -113,7 +113,7 @@ A0, B0 and B1 are specified with ``core_clk`` at 952 ps and the fast grade of B1
      - ``core_clk``
      - ``fabric_clk``
      - shift mode, both clocks
-   * - A0, B0, B1
+   * - A0, B0, B1, B2
      - 952 ps (1.05 GHz)
      - 2,500 ps (400 MHz)
      - 10 ns
@@ -338,7 +338,7 @@ Reserved bits read as zero, and writes to them are ignored. Writes to the read-o
      - ``ID``
      - read only
      - fabric
-     - 0x5745_00LL, with LL = ``LANES``
+     - 0x5745_RRLL, with RR the metal revision and LL = ``LANES``
    * - 0x8004
      - ``STATUS``
      - read only
@@ -346,7 +346,7 @@ Reserved bits read as zero, and writes to them are ignored. Writes to the read-o
      - 0
    * - 0x8008
      - ``SKIPS``
-     - read, write clears
+     - read, write restarts (in B2 a read also restarts)
      - core
      - 0
    * - 0x8010
@@ -367,6 +367,20 @@ Reserved bits read as zero, and writes to them are ignored. Writes to the read-o
 
 Every other address from 0x8000 to 0x80FF gets ERROR.
 
+.. list-table:: ``ID``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:16
+     - 0x5745
+   * - 15:8
+     - metal revision, 1 in B2 and 0 in A0, B0, B1 and the fast grade
+   * - 7:0
+     - ``LANES``
+
+With 8 lanes, ``ID`` reads 0x5745_0008 in B1 and 0x5745_0108 in B2.
+
 .. list-table:: ``STATUS``
    :header-rows: 1
 
@@ -383,7 +397,27 @@ Every other address from 0x8000 to 0x80FF gets ERROR.
    * - bits
      - field
    * - 31:0
-     - number of skipped entries since the last clear, held at 0xFFFF_FFFF
+     - number of skipped entries since the last restart, held at 0xFFFF_FFFF
+
+Software samples the count by reading ``SKIPS``. A read returns the count as it stood before the core cycle in which the read is carried out. A write of any value restarts the count, and in B2 a read restarts it too. Which skips a restart keeps depends on the revision.
+
+.. list-table:: ``SKIPS`` by revision
+   :header-rows: 1
+
+   * - access
+     - A0, B0, B1 and the fast grade
+     - B2
+   * - read
+     - count returned, count kept
+     - count returned, count restarts at the skips of the same cycle
+   * - write
+     - count restarts at 0, skips of the same cycle lost
+     - count restarts at the skips of the same cycle
+   * - read abandoned by ``fabric_rst_n`` after it reached the core domain
+     - count kept
+     - count restarts, returned value lost
+
+In B2 a driver that only reads ``SKIPS`` loses no skip. In A0, B0 and B1 a driver that reads and then writes loses the skips counted between the two accesses as well as those of the write's cycle. Note that in B2 a debugger that reads ``SKIPS`` restarts the count, so the skips that it reads are missing from the driver's next sample. A read that gets ERROR during a core reset, or that ``fabric_rst_n`` abandons before it reaches the core domain, changes nothing in any revision.
 
 .. list-table:: ``IRQ_STATUS`` and ``IRQ_ENABLE``
    :header-rows: 1
@@ -440,8 +474,8 @@ Requests that meet
      - the order is free: the frame is taken either as enabled or as disabled, and ``STATUS`` shows it as busy in the first case
    * - decision held by back-pressure
      - the beat holds; no later decision overtakes it
-   * - ``SKIPS`` write in the same core cycle as a skip
-     - the clear wins and that skip is not counted
+   * - ``SKIPS`` read or write in the same core cycle as a skip
+     - by revision, as given under ``SKIPS``
    * - event and ``IRQ_STATUS`` clear of the same bit
      - the bit stays set
 
@@ -450,7 +484,7 @@ Resets
 
 ``core_rst_n`` is asserted asynchronously and released at any time. While it is asserted, ``llr_ready`` and ``dec_valid`` are low from the moment of assertion, every frame in the core domain and the held decision are discarded, ``CODE_CFG``, ``SKIPS`` and the busy state are cleared, and AHB accesses to the core domain get ERROR. The fabric domain is unchanged by it. ``llr_ready`` rises at the fifth rising edge of ``core_clk`` after release, so the first beat can be taken at the sixth. A release that misses the recovery time of the reset synchronizer at an edge is counted from the next edge. AHB transfers to the core domain whose address phase is at the third rising edge of ``fabric_clk`` after release or later are taken, and earlier ones get ERROR. Writes of a part other than the last only reach the staging register in the fabric domain, so they complete with OKAY during a core reset. A memory write that is crossing when ``core_rst_n`` is asserted is either made in full or not made. It gets ERROR, except that a write whose acknowledge has already reached the fabric domain completes with OKAY.
 
-``fabric_rst_n`` follows AHB's HRESETn: it is asserted and released in step with ``fabric_clk``. While it is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY, ``irq`` is low, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared. The core domain goes on decoding and sending decisions. An AHB transfer that was waiting for the crossing is abandoned, and the memory word that it was writing is either written in full or not written. A transfer in the first fabric cycle after release is taken, with wait states while an abandoned crossing finishes.
+``fabric_rst_n`` follows AHB's HRESETn: it is asserted and released in step with ``fabric_clk``. While it is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY, ``irq`` is low, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared. The core domain goes on decoding and sending decisions. An AHB transfer that was waiting for the crossing is abandoned, and the memory word that it was writing is either written in full or not written. An abandoned read of ``SKIPS`` acts on the count as given under ``SKIPS``. A transfer in the first fabric cycle after release is taken, with wait states while an abandoned crossing finishes.
 
 The contents of the generator store and pattern table survive both resets. Every SRAM is on ``core_clk`` and is written only by logic that the core reset clears. No SRAM is written at a rising edge of ``core_clk`` from the fourth after ``core_rst_n`` is asserted up to and including the fifth after it is released. A write can still be made at the first three edges, because the reset reaches the core logic through two timed stages and every write enable is a register. The edges are counted as for the release: an assertion that misses the setup time of the first timed stage at an edge is counted from the next edge, which moves the window by one edge. A simulation without delays cannot place an assertion inside that setup window, so this case rests on the timed path from the reset synchronizer into the first stage.
 
@@ -463,10 +497,10 @@ The decision outputs after a core reset differ between revisions.
      - ``dec_data``, ``dec_metric``, ``dec_tag``, ``dec_status``
    * - A0, B0
      - not reset: unknown from power-up until the first decision. Through a core reset they keep the last beat loaded before the reset reached the core logic, until the first decision after release
-   * - B1 and its fast grade
+   * - B1, its fast grade and B2
      - exactly 0 from the third rising edge of ``core_clk`` after ``core_rst_n`` is asserted until the first decision after release, which they carry from the cycle in which ``dec_valid`` rises
 
-In B1 the third edge is counted as the SRAM window is: an assertion that misses the setup time of the first timed stage at an edge is counted from the next edge, so the outputs then read 0 from the fourth. Before that edge they may still show the old beat, but ``dec_valid`` is already low. ``dec_valid``, ``llr_ready`` and every other output behave in B1 as in A0 and B0. ``fabric_rst_n`` does not reach the decision outputs in any revision, so a fabric reset alone leaves them as they are. The 10 ns minimum length of ``core_rst_n`` covers the three edges at ``core_clk`` of 1.05 GHz, and at the fast grade's 1.15 GHz.
+In B1 and B2 the third edge is counted as the SRAM window is: an assertion that misses the setup time of the first timed stage at an edge is counted from the next edge, so the outputs then read 0 from the fourth. Before that edge they may still show the old beat, but ``dec_valid`` is already low. ``dec_valid``, ``llr_ready`` and every other output behave through a core reset in B1 and B2 as in A0 and B0. ``fabric_rst_n`` does not reach the decision outputs in any revision, so a fabric reset alone leaves them as they are. The 10 ns minimum length of ``core_rst_n`` covers the three edges at ``core_clk`` of 1.05 GHz, and at the fast grade's 1.15 GHz.
 
 Events of decisions that leave while ``fabric_rst_n`` is asserted are lost, and an event within three core cycles of its assertion or release may be lost or kept.
 

@@ -6,7 +6,7 @@ endif
 B1_BUILD ?= $(or $(BUILD),build)/weevil_b1
 B1_FLOW := flow/weevil_b1
 B1_SRC := $(B1_BUILD)/src
-B1_PATCHES := $(sort $(wildcard eco/*.patch))
+B1_PATCHES := eco/rtl.patch eco/tb.patch
 B1_RTL := $(patsubst rtl/%,$(B1_SRC)/rtl/%,$(WEEVIL_RTL))
 B1_TB := $(patsubst tb/%,$(B1_SRC)/tb/%,$(sort $(wildcard tb/*.sv)))
 

@@ -254,6 +254,46 @@ def decision_word(decision):
     return decision.status << 88 | decision.tag << 80 | decision.metric << 64 | decision.data
 
 
+# registers by revision
+
+REVISIONS = ("A0", "B0", "B1", "B2")
+SKIPS_LIMIT = 0xFFFF_FFFF
+SKIPS_ACCESSES = (None, "read", "write", "abandoned_read", "error_read")
+
+
+def metal_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}")
+    return int(revision == "B2")
+
+
+def identity(lanes, revision):
+    return 0x5745 << 16 | metal_revision(revision) << 8 | lanes
+
+
+class SkipsCounter:
+    """The SKIPS counter of one revision, stepped once per core cycle. The fast grade is B1."""
+
+    def __init__(self, revision):
+        metal_revision(revision)
+        self.revision = revision
+        self.count = 0
+
+    def step(self, skips, access=None):
+        """Count one core cycle with its skips and access, and return the value read or None."""
+        if access not in SKIPS_ACCESSES:
+            raise ValueError(f"unknown access {access!r}")
+        before = self.count
+        if self.revision == "B2":
+            restart = access in ("read", "write", "abandoned_read")
+            self.count = min((0 if restart else before) + skips, SKIPS_LIMIT)
+        elif access == "write":
+            self.count = 0
+        else:
+            self.count = min(before + skips, SKIPS_LIMIT)
+        return before if access == "read" else None
+
+
 # case files
 
 def read_hex(path):
@@ -384,6 +424,73 @@ def random_llrs(rng, n, codeword_columns, k):
     return [int(v) for v in np.clip(np.floor(rng.uniform(10, 80) * y + 0.5), -128, 127)]
 
 
+# name, revision, cycles as (skips, access), values returned, count after
+SKIPS_CASES = [
+    ("B1 read", "B1", [(3, None), (2, "read"), (1, None)], [None, 3, None], 6),
+    ("B2 read", "B2", [(3, None), (2, "read"), (1, None)], [None, 3, None], 3),
+    ("B1 write", "B1", [(3, None), (2, "write"), (1, None)], [None, None, None], 1),
+    ("B2 write", "B2", [(3, None), (2, "write"), (1, None)], [None, None, None], 3),
+    ("B1 abandoned read", "B1", [(3, None), (2, "abandoned_read"), (1, None)], [None, None, None], 6),
+    ("B2 abandoned read", "B2", [(3, None), (2, "abandoned_read"), (1, None)], [None, None, None], 3),
+    ("B1 read with ERROR", "B1", [(3, None), (0, "error_read"), (1, None)], [None, None, None], 4),
+    ("B2 read with ERROR", "B2", [(3, None), (0, "error_read"), (1, None)], [None, None, None], 4),
+    ("B1 saturated read", "B1", [(SKIPS_LIMIT - 1, None), (4, None), (1, "read")],
+     [None, None, SKIPS_LIMIT], SKIPS_LIMIT),
+    ("B2 saturated read", "B2", [(SKIPS_LIMIT - 1, None), (4, None), (1, "read")],
+     [None, None, SKIPS_LIMIT], 1),
+    ("A0 write", "A0", [(3, None), (2, "write")], [None, None], 0),
+    ("B0 read", "B0", [(3, None), (2, "read")], [None, 3], 5),
+]
+
+# lanes, revision, ID
+IDENTITY_CASES = [
+    (8, "A0", 0x5745_0008),
+    (8, "B0", 0x5745_0008),
+    (8, "B1", 0x5745_0008),
+    (8, "B2", 0x5745_0108),
+    (16, "B2", 0x5745_0110),
+]
+
+
+def check_registers(rng, cycles=2000):
+    for name, revision, steps, returned, count in SKIPS_CASES:
+        counter = SkipsCounter(revision)
+        got = [counter.step(skips, access) for skips, access in steps]
+        assert (got, counter.count) == (returned, count), \
+            f"{name}: returned {got} and kept {counter.count}, expected {returned} and {count}"
+
+    for lanes, revision, word in IDENTITY_CASES:
+        assert identity(lanes, revision) == word, \
+            f"ID of {revision} at {lanes} lanes: {identity(lanes, revision):#010x}, expected {word:#010x}"
+
+    # sampling by reads alone keeps every skip in B2
+    skips = [int(count) for count in rng.integers(0, 5, cycles)]
+    reads = rng.random(cycles) < 0.05
+    reads[-4:] = False
+    counter = SkipsCounter("B2")
+    sampled = sum(counter.step(count, "read" if read else None) or 0 for count, read in zip(skips, reads))
+    assert sampled + counter.count == sum(skips), \
+        f"B2 reads: {sampled} sampled and {counter.count} kept of {sum(skips)} skips"
+
+    # read then write loses the skips from the read's cycle to the write's in B1
+    counter = SkipsCounter("B1")
+    sampled = 0
+    lost = 0
+    pending = None
+    for cycle, (count, read) in enumerate(zip(skips, reads)):
+        if pending is not None and cycle == pending + 3:
+            counter.step(count, "write")
+            lost += sum(skips[pending:cycle + 1])
+            pending = None
+        elif pending is None and read:
+            sampled += counter.step(count, "read")
+            pending = cycle
+        else:
+            counter.step(count)
+    assert sampled + counter.count + lost == sum(skips), \
+        f"B1 read and write: {sampled} sampled, {counter.count} kept and {lost} lost of {sum(skips)} skips"
+
+
 def self_test(frames=400, seed=7):
     rng = np.random.default_rng(seed)
     compared = 0
@@ -448,12 +555,15 @@ def self_test(frames=400, seed=7):
     statuses = [(d.tag, d.status, d.metric) for d in model.run(beats)]
     assert statuses == [(0x11, 0, 0), (0x12, FRAMING, 0), (0x13, FRAMING, 0), (0x14, DISABLED, 0),
                         (0x15, DISABLED, 0), (0x16, RANK_DEFICIENT, 0), (0x17, 0, 0), (0x18, DISABLED, 0)], statuses
+
+    check_registers(rng)
     return compared, pattern_wins, rank_deficient
 
 
 def main():
     parser = argparse.ArgumentParser(description="Weevil-OSD reference model")
-    parser.add_argument("--self-test", action="store_true", help="check the decoder against enumeration")
+    parser.add_argument("--self-test", action="store_true",
+                        help="check the decoder against enumeration and the registers by revision")
     parser.add_argument("cases", nargs="*", help="case folders whose expect.hex and count.hex are checked")
     arguments = parser.parse_args()
     if not arguments.self_test and not arguments.cases:
@@ -467,6 +577,8 @@ def main():
             print(f"self-test failed: {error}")
             return 1
         print("self-test passed: {} frames compared, {} won by a pattern, {} rank deficient".format(*figures))
+        print(f"registers passed: {len(SKIPS_CASES)} SKIPS cases, {len(IDENTITY_CASES)} ID cases, "
+              "sampling by reads in B2 and by read and write in B1")
     for folder in arguments.cases:
         failures += check_case(folder)
     return 1 if failures else 0
