@@ -127,11 +127,13 @@ b1-netlist-sim: $(B1_SRC)/patched.txt
 	  SCAN_STITCH_REPORT=$(B0_STITCH_REPORT) RESET_X_BENCH=$(B1_SRC)/tb/reset_x_tb.sv \
 	  SCAN_SHIFT_BENCH=$(B1_SRC)/tb/scan_shift_tb.sv SCAN_SPARES=spare_
 
-# the spare-cell map of the integration notes, written again from the routed B1 layout
+# the spare-cell map of the integration notes, written again from the routed B2 layout with the
+# gates that B2 took
 .PHONY: spare-map
-SPARE_MAP_RUN ?= 12a
-spare-map: $(B1_BUILD)/final/weevil.def $(B1_BUILD)/plan/edits.tcl
-	$(PYTHON) scripts/spare_map.py --def $< --plan $(B1_BUILD)/plan/plan.txt --run $(SPARE_MAP_RUN) --out doc/spare_map.rst
+SPARE_MAP_RUN ?= 14a
+spare-map: $(or $(BUILD),build)/weevil_b2/final/weevil.def $(B1_BUILD)/plan/edits.tcl $(or $(BUILD),build)/weevil_b2/plan/edits.txt
+	$(PYTHON) scripts/spare_map.py --def $< --plan $(B1_BUILD)/plan/plan.txt --taken $(or $(BUILD),build)/weevil_b2/plan/plan.txt \
+	  --level B2 --run $(SPARE_MAP_RUN) --out doc/spare_map.rst
 
 # the patched bench in the four-state simulator, every run of A0's and the B1 reset tests, each also
 # from random start states

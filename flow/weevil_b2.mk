@@ -179,3 +179,66 @@ $(B2_BUILD)/final/timing/survey_%.txt: $(B2_BUILD)/final/timing/weevil.spef $(B2
     $(B2_BUILD)/final/weevil.odb
 	$(call b2_survey_run,$(B2_BUILD)/final,$*,$<,$@)
 	@sed -n '1,5p' $@
+
+# the B2 netlist in the gate-level runs, with B1's patched reset bench (B2's bench patch leaves it)
+.PHONY: b2-netlist-sim
+b2-netlist-sim: $(B2_SRC)/patched.txt
+	$(MAKE) scan-shift reset-x NETLIST=$(B2_BUILD)/final/weevil.v NETLIST_NAME=weevil_b2_final \
+	  SCAN_STITCH_REPORT=$(B0_STITCH_REPORT) RESET_X_BENCH=$(B2_SRC)/tb/reset_x_tb.sv \
+	  SCAN_SHIFT_BENCH=$(B2_SRC)/tb/scan_shift_tb.sv SCAN_SPARES=spare_
+
+# the comparison with B1: cells, pins, nets and wires by layer, clock wires, masks, chains, spares,
+# clock spread and macro leads
+B2_CHECKS := $(or $(BUILD),build)/checks/b2
+B2_LYP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+b2_compare = $(PYTHON) scripts/compare_b2.py --b1-def $(B1_BUILD)/final/weevil.def --b2-def $(1) \
+  --b1-gds $(B1_BUILD)/final/weevil.gds --b2-gds $(B2_BUILD)/final/weevil.gds --lyp $(B2_LYP) \
+  --b1-chains $(B1_BUILD)/final/scan_chains.txt --b2-chains $(B2_BUILD)/final/scan_chains.txt \
+  --b1-surveys $(B2_BUILD)/start --b2-surveys $(B2_BUILD)/final/timing --nets $(B2_BUILD)/patch/nets.txt \
+  --plan $(B2_BUILD)/plan/plan.txt --out $(2)
+
+.PHONY: b2-compare b2-compare-fails b2-picture record-b2
+b2-compare: $(B2_BUILD)/final/weevil.gds $(B2_BUILD)/plan/edits.txt b2-start b2-timing
+	@mkdir -p $(B2_CHECKS)
+	$(call b2_compare,$(B2_BUILD)/final/weevil.def,$(B2_CHECKS)/b2_comparison.rst)
+
+# the comparison on a copy of the B2 DEF in which one clock leaf wire is one track off: it must fail
+b2-compare-fails: $(B2_BUILD)/final/weevil.gds $(B2_BUILD)/plan/edits.txt b2-start b2-timing
+	@mkdir -p $(B2_CHECKS)/moved_clock
+	$(PYTHON) scripts/def_nudge.py $(B2_BUILD)/final/weevil.def --net-prefix clknet_leaf_ --out $(B2_CHECKS)/moved_clock/weevil.def
+	if $(call b2_compare,$(B2_CHECKS)/moved_clock/weevil.def,$(B2_CHECKS)/moved_clock/comparison.rst) \
+	  > $(B2_CHECKS)/moved_clock/compare.log 2>&1; then \
+	  echo "b2-compare-fails: the comparison passed with a clock wire moved"; false; \
+	else grep -E 'MISS' $(B2_CHECKS)/moved_clock/compare.log; \
+	  grep -q 'MISS  clock nets with a wire moved' $(B2_CHECKS)/moved_clock/compare.log; fi
+
+# the B2 layout with the ECO's wires and spare gates marked, whole and around the counter
+b2-picture: $(B2_BUILD)/final/eco_wires.png
+$(B2_BUILD)/final/eco_wires.png: $(B2_BUILD)/final/weevil.def $(B2_BUILD)/plan/edits.txt scripts/b2_picture.py
+	$(KLAYOUT_PYTHON) scripts/b2_picture.py --def $< --nets $(B2_BUILD)/patch/nets.txt --plan $(B2_BUILD)/plan/plan.txt \
+	  --setup $(WEEVIL_SETUP) --out $@ --zoom-out $(@D)/eco_wires_counter.png --window 88 62 126 134
+
+# the run's comparison, pictures and spare map, as the documents quote them
+record-b2: b2-compare b2-picture
+	cp $(B2_CHECKS)/b2_comparison.rst runs/b2_comparison.rst
+	cp $(B2_BUILD)/final/weevil.png runs/b2_layout.png
+	cp $(B2_BUILD)/final/eco_wires.png runs/b2_eco_wires.png
+	cp $(B2_BUILD)/final/eco_wires_counter.png runs/b2_eco_wires_counter.png
+
+# The edit stage on lists with one bad edit each, a resize, a cell that B1 lacks and a net that is
+# neither B1's nor new: each must stop before anything is written.
+.PHONY: b2-patch-fails
+b2-patch-fails: $(B1_BUILD)/final/weevil.odb $(B2_EDITS)
+	@set -e; for case in resize foreign net; do \
+	  folder=$(B2_BUILD)/patch_fails/$$case; rm -rf $$folder; mkdir -p $$folder; \
+	  cp $(B2_EDITS) $$folder/edits.txt; \
+	  case $$case in \
+	    resize) echo 'resize spare_7_3 NOR2x2_ASAP7_75t_R' >> $$folder/edits.txt ;; \
+	    foreign) echo 'connect eco_b2_new_buffer A b2_restart' >> $$folder/edits.txt ;; \
+	    net) printf 'disconnect spare_7_1 A spare_7_tie_net\nconnect spare_7_1 A other_net\n' >> $$folder/edits.txt ;; \
+	  esac; \
+	  if PATCH_START=$(B1_BUILD)/final/weevil.odb PATCH_EDITS=$$folder/edits.txt PATCH_OUT=$$folder $(B2_ENV) \
+	    $(call layout_run,$(B2_FLOW)/patch.tcl,$$folder/patch.log) > /dev/null 2>&1; then \
+	    echo "b2-patch-fails: the $$case edit was applied"; exit 1; fi; \
+	  grep 'PATCH STOP' $$folder/patch.log; test ! -e $$folder/weevil.odb; \
+	done

@@ -47,8 +47,8 @@ def layer_names(lyp):
     names = {}
     for name, source in re.findall(r"<name>([^<]*)</name>\s*<source>([^<@]*)@", open(lyp).read()):
         words = name.split()
-        if len(words) >= 4 and words[3] == "drawing":
-            names[source.strip()] = words[2]
+        if "drawing" in words[1:]:
+            names[source.strip()] = words[words.index("drawing") - 1]
     if not names:
         fail(f"no drawing layers in {lyp}")
     return names
