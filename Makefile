@@ -20,7 +20,7 @@ KLAYOUT_PYTHON ?= python3
 -include scripts/skew.mk
 -include sim/netlist.mk
 
-.PHONY: cases check-cases lint bench early check-place check-final signoff-timing bench-four-state ci ci-function ci-layout ci-early ci-a0-final ci-a0-routed ci-a0-timing ci-a0-checks ci-b0 ci-b0-checks ci-b1 ci-b1-checks ci-fast signoff
+.PHONY: cases check-cases lint bench early check-place check-final signoff-timing bench-four-state ci ci-function ci-layout ci-early ci-a0-final ci-a0-routed ci-a0-timing ci-a0-checks ci-b0 ci-b0-checks ci-b1 ci-b1-checks ci-fast ci-b2 signoff
 
 # test vectors from the reference model
 cases:
@@ -63,13 +63,16 @@ signoff-timing: $(BUILD)/weevil/final/weevil.gds
 SIGNOFF_CORES ?= 4
 EARLY_CORES ?= 3
 
+# the patched sources are written once, ahead of both branches that read them
 ci:
+	$(MAKE) -j1 b1-src b2-src
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function: check-cases bench-four-state b1-bench-four-state
+ci-function: check-cases bench-four-state b1-bench-four-state b2-bench-four-state b2-bench-on-b1
 	signoff run signoff/weevil.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	signoff run signoff/weevil_b1.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_b1
 	signoff run signoff/weevil_b1_fast.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_fast
+	signoff run signoff/weevil_b2.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_b2
 
 ci-layout:
 	$(MAKE) -j1 place check-place check-scripts
@@ -104,10 +107,10 @@ ci-b0-checks:
 	signoff run signoff/weevil_b0.toml -j $(SIGNOFF_CORES) -D a0=$(BUILD)/weevil -D b0=$(BUILD)/weevil_b0 \
 	  --early $(BUILD)/weevil_b0/final/weevil.def --out $(BUILD)/signoff/early_b0
 
-# B1's checks beside the fast grade's ECO on the B1 database
+# B1's checks beside the fast grade's ECO and B2's on the B1 database
 ci-b1:
 	$(MAKE) -j1 b1-gds THREADS=6
-	$(MAKE) -j2 ci-b1-checks ci-fast
+	$(MAKE) -j3 ci-b1-checks ci-fast ci-b2
 
 ci-b1-checks:
 	$(MAKE) -j1 check-b1 b1-equiv b1-contain b1-netlist-sim
@@ -122,15 +125,25 @@ ci-fast:
 	signoff run signoff/weevil_b1_fast.toml -j $(SIGNOFF_CORES) -D b1=$(BUILD)/weevil_b1 -D fast=$(BUILD)/weevil_b1_fast \
 	  --early $(BUILD)/weevil_b1_fast/final/weevil.def --out $(BUILD)/signoff/early_fast
 
+# B2 to GDS, its timing in six sessions a layout side by side, its checks and early sign-off
+ci-b2:
+	$(MAKE) -j1 b2-src check-b2-plan b2-synth b2-gds b2-patch-fails THREADS=4
+	$(MAKE) -j6 b2-start b2-timing THREADS=2
+	$(MAKE) -j1 b2-compare b2-compare-fails b2-equiv b2-equiv-b1 b2-equiv-b1-fails b2-netlist-sim b2-picture
+	signoff run signoff/weevil_b2.toml -j $(SIGNOFF_CORES) -D b1=$(BUILD)/weevil_b1 -D b2=$(BUILD)/weevil_b2 \
+	  --early $(BUILD)/weevil_b2/final/weevil.def --out $(BUILD)/signoff/early_b2
+
 # Both levels from the sources to GDS, the whole sign-off of each in turn, then every own
 # check, each run to its end. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: gds b0-gds b1-gds fast-gds
-	$(MAKE) -k -j1 signoff-weevil signoff-weevil_b0 signoff-weevil_b1 signoff-weevil_b1_fast; verdicts=$$?; \
+signoff: gds b0-gds b1-gds fast-gds b2-gds
+	$(MAKE) -k -j1 signoff-weevil signoff-weevil_b0 signoff-weevil_b1 signoff-weevil_b1_fast signoff-weevil_b2; verdicts=$$?; \
 	$(MAKE) -k check-final check-targets check-scripts cts routed-timing equiv-final scan-shift reset-x \
 	  check-b0 b0-compare b0-equiv b0-netlist-sim check-b1 b1-equiv b1-contain b1-netlist-sim b1-bench-four-state \
 	  check-fast-sources fast-start fast-timing fast-equiv fast-equiv-b1 fast-netlist-sim fast-picture \
+	  check-b2-plan b2-patch-fails b2-start b2-timing b2-compare b2-compare-fails b2-equiv b2-equiv-b1 b2-equiv-b1-fails \
+	  b2-netlist-sim b2-picture b2-counter-timing b2-bench-four-state b2-bench-on-b1 skew-survey \
 	  DEF=$(BUILD)/weevil/final/weevil.def NETLIST=$(BUILD)/weevil/final/weevil.v; checks=$$?; \
 	$(MAKE) -k fast-compare FAST_B1_SIGNOFF=$(BUILD)/signoff/weevil_b1/report.json \
 	  FAST_SIGNOFF=$(BUILD)/signoff/weevil_b1_fast/report.json; compare=$$?; \
@@ -148,6 +161,12 @@ signoff-weevil_b0:
 signoff-weevil_b1: b1-src
 	signoff run signoff/weevil_b1.toml $(SIGNOFF_FLAGS) -D b0=$(BUILD)/weevil_b0 -D b1=$(BUILD)/weevil_b1 \
 	  --out $(BUILD)/signoff/weevil_b1
+
+# B2's bench, coverage, mutants and RTL checks read the doubly patched sources under build/
+.PHONY: signoff-weevil_b2
+signoff-weevil_b2: b2-src b2-synth
+	signoff run signoff/weevil_b2.toml $(SIGNOFF_FLAGS) -D b1=$(BUILD)/weevil_b1 -D b2=$(BUILD)/weevil_b2 \
+	  --out $(BUILD)/signoff/weevil_b2
 
 # the fast grade's bench at 870 ps, on B1's patched sources
 signoff-weevil_b1_fast: b1-src

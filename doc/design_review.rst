@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against the requirements by working concrete cases through it: frames in ordinary operation, limits, errors and mode changes, and the budgets recomputed from the figures of the plan. Each row below is a fault that a case showed, with its fix and the test or run that covers it. Rows R1 to R12 come from the first pass over the plan, S1 to S5 from a second pass, T1 to T5 from a pass over the plan for B0 and the hand-off, read against run 08c, U1 to U5 from a pass over the plan for B1, read against B0 run 11a and release 1.0, and V1 to V6 from a pass over the plan for the fast grade of B1, read against B1 run 12a and release 1.1.
+The plan was checked against the requirements by working concrete cases through it: frames in ordinary operation, limits, errors and mode changes, and the budgets recomputed from the figures of the plan. Each row below is a fault that a case showed, with its fix and the test or run that covers it. Rows R1 to R12 come from the first pass over the plan, S1 to S5 from a second pass, T1 to T5 from a pass over the plan for B0 and the hand-off, read against run 08c, U1 to U5 from a pass over the plan for B1, read against B0 run 11a and release 1.0, V1 to V6 from a pass over the plan for the fast grade of B1, read against B1 run 12a and release 1.1, and W1 to W5 from a pass over the plan for B2, read against the routed B1 build and release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +177,28 @@ The plan was checked against the requirements by working concrete cases through 
      - none
      - None needed. The specification states the minimum in time, 10 ns, which is 11.5 cycles at 870 ps, and the bench takes the core period from the design file.
      - the bench's reset runs at 870 ps in the fast grade's sign-off (``core_reset,decision_reset`` and ``reset_min,decision_reset_min``)
+   * - W1
+     - In B1 the clear of ``skips`` is an AO21 whose A2 input, ``_046618_``, reaches the pin only by an M5 segment. Taking that load off the net and routing it again on M1 to M4 deletes the M5 segment and its vias, and the core reset, ``skip_count`` and the ID term have B1 wires on M5 to M7 too. The base-layers item of the frozen check compares cells and fill only, so a B2 that needs new M5 and via masks would pass it.
+     - high
+     - No edit takes a load off a net with wires above M4: the old clear gate keeps its inputs and only its output moves. The reset is taken from a branch of its tree that lies on M1 and M2. A net above M4 that must gain a pin keeps every B1 wire and gets a branch on M2 to M4, and the edit stage stops on a net above M4 that would lose a pin. The frozen table lists V4, M5, V5, M6, V6 and M7.
+     - the sign-off's frozen check with those layers (run 14b), the comparison with B1, whose layer-by-layer GDS comparison finds only M1 to M4 and V1 to V3 changed and which checks that each kept net still holds all its B1 wires, and ``make b2-patch-fails``
+   * - W2
+     - The router moved wires of 287 nets without changed pins in B1, a clock net among them (run 12a), and the frozen clock-tree item compares cells, places and sinks only. New wires beside the ``skips`` flops pass two clock leaf nets, and hold at FF has +5.2 ps.
+     - medium
+     - Every net that the edits leave alone, each clock net among them, is held as fixed special wiring in the copy in which the changed nets are routed, so the router cannot move it, and only the changed nets' wiring is spliced back. The comparison with B1 fails on any clock net whose wiring differs.
+     - the comparison with B1 (0 clock nets and 0 other nets changed), seen to fail in ``make b2-compare-fails`` on a copy with one clock leaf wire a track off
+   * - W3
+     - The spare modules of ``u_xcore`` and ``u_ahb`` sit at y 166 and 195 um, while the ``skips`` flops sit near y 92 to 102 um, so a gate taken by unit name puts two hops of about 70 um on an x1 driver in a bit's D path.
+     - medium
+     - Spares are chosen by the distance from the module to the nearest pin of each net that the gate reaches, with both gates of a counter bit in one module and the bits with the least margin placed first. A first choice gate by gate missed setup by 23.6 ps on ``skips[3]`` (run 14a).
+     - the plan report of wire reach per gate, the comparison's wire added per net, and setup and slew at SS on the D pins of ``skips`` and read-data bit 8 (``make b2-counter-timing``: 46.3 ps or more on bits 4:0, run 14b)
+   * - W4
+     - At ``LANES`` = 8 the reader counts at most four skips a cycle, so saturation needs over a billion cycles, and a write returns no data, so the bench cannot tell from the ports whether a write's own cycle kept its skips. Neither run could fail on B1's sources.
+     - medium
+     - A checker bound to ``u_xcore`` compares the count after each clear with that cycle's ``skip_count``, and a run deposits a count just below 0xFFFF_FFFF. The sign-off's bench may not reach inside the design, so both live in the four-state bench's monitors. The netlist runs rest on the proofs.
+     - runs ``skips_sample``, ``skips_write``, ``skips_saturate`` and ``identity``, which pass in the four-state bench on B2's sources (``make b2-bench-four-state``) and each fail on B1's (``make b2-bench-on-b1``), the checker included
+   * - W5
+     - The sign-off's equiv check compares the final netlist with the configuration's synthesized netlist. B2 is made by edits, not synthesis, so a reference copied from B1 differs at ``skips[31:0]`` and read-data bit 8 and fails on a correct B2.
+     - medium
+     - The doubly patched sources are synthesized with A0's settings only as the reference, which ``signoff/weevil_b2.toml`` names as its synthesized netlist.
+     - the sign-off's logic group on B2 (run 14b), ``make b2-equiv`` against the doubly patched RTL, and ``make b2-equiv-b1`` against B1 outside the changed cones, seen to fail in ``make b2-equiv-b1-fails``

@@ -313,3 +313,61 @@ At SS the 870 ps period less 30 ps of uncertainty, about 45 ps of derate, 80 ps 
      - fill, checks, netlist, chain trace and GDS as in B0, then the hand-off views at 870 ps
 
 The setup repair's own Vt pass was not used. It works the single worst path and stops when that path cannot gain, while the eight lanes' adder trees fail alike, and on the first trial it swapped 97 cells while 573 endpoints failed in its own count. Registers take Vt swaps but are not sized, so no clock pin moves and no clock net is routed again. Swapping a register shortens its clock-to-output into the next register's scan input, which is timed in the shift mode, so hold is repaired with the scan hops timed and the comparison with B1 lists the shift-mode hold of every swapped register.
+
+Revision B2
+-----------
+
+B2 is the next stepping of B1 at 1.05 GHz in the same outline, made as a metal-only ECO on the routed B1 database. Every B1 cell keeps its master, place and orientation, fill, taps, ties and macros included, so B1's base-layer masks serve B2 and only metal and via masks are made again. A0, B0, B1 and the fast grade are rebuilt unchanged by the same make, and the fast grade keeps B1's function.
+
+In B2 a read of ``SKIPS`` restarts the count in the core cycle in which it executes, as a write does, and the restart keeps that cycle's skips. Bits 15:8 of ``ID`` read the metal revision, 1 in B2. The change is a patch on B1's patched sources, ``eco/b2_rtl.patch``: the clear of ``skips`` loses ``request_write``, bits 4:0 load ``skip_count`` when the clear fires, and bit 8 of the identity is set. Synthesis cannot aim at existing cells, so the doubly patched sources are synthesized with A0's settings only as the reference of the equivalence checks, and the B2 netlist is B1's with an ordered list of connection edits.
+
+.. list-table:: Gates of the B2 patch
+   :header-rows: 1
+
+   * - function
+     - gates
+     - B1 nets used
+   * - register access in the execute cycle
+     - NAND2, NOR2 with one input on the tie
+     - ``in_registers`` and ``execute`` (``_037214_``, ``_037642_``)
+   * - new clear of bits 31:0
+     - AOI21 and INVx2, driving B1's clear net ``_061271_``, whose inverter drives the inverted clear as before
+     - ``is_skips`` (``_037746_``), and B1's clear gate ``_109345_``, which keeps its inputs and now drives the AOI21 alone
+   * - restart outside reset, and its inverse
+     - NAND2, NOR2, INVx2
+     - ``u_reset.core_rst`` on a low branch of its tree (``net12073``)
+   * - bits 0, 2, 3 and 4
+     - per bit a NOR2 as inverter of the B1 gate's output and an OAI21 that adds the restart's term
+     - the inverted ``skip_count`` bit
+   * - bit 1
+     - AOI21 and INVx2
+     - ``skip_count[1]`` in true polarity (``_042611_``)
+   * - ``ID`` bit 8
+     - NOR2 and a NOR2 as inverter, setting bit 8 on B1's identity load term
+     - ``_046575_`` and the B1 gate of bit 8 (``_046574_``)
+
+That is 19 spare gates from six modules. The patch is written in ``eco/b2_patch.txt`` as gates, pin moves and the B1 nets that each gate reaches, and ``flow/weevil_b2/plan.py`` turns it into the ordered edit list ``eco/b2_edits.txt`` (103 edits), choosing each gate's spare by the Manhattan distance from the module to the nearest pin of every net that the gate reaches. The gates of one counter bit come from one module. The counter's flops sit near x 110 to 115 um and y 92 to 102 um, and the modules within 35 um of them (``spare_7``, ``spare_12``, ``spare_15``, ``spare_38`` and ``spare_40``) give the counter's gates, ``spare_37`` beside the AHB logic the ID term.
+
+The saturation of the count comes from the carry out of the 32-bit adder and reaches every bit's B1 gate last, so the two gates that B2 adds behind that gate lie on the counter's longest path. The first choice of spares, gate by gate, put the two gates of bits 1 and 3 in different modules and sent the path 80 to 105 um out of its way, and bit 3 missed setup at SS by 23.6 ps (run 14a). With both gates of a bit in one module, and bits 3 and 1 in ``spare_7``, 16 um from the flops, the counter bits keep 46 ps or more at SS.
+
+.. list-table:: ECO steps of B2
+   :header-rows: 1
+
+   * - step
+     - what is done
+   * - start
+     - the routed B1 database of the last B1 stage, fill and all
+   * - edits
+     - the connection edits of the list, each spare input leaving its module's tie; the stage stops on any line that is not a connect or disconnect, on a cell that B1 lacks and on a new net without the ``b2_`` prefix, then checks that every B1 cell keeps its master, place and orientation and that no input floats
+   * - nets
+     - a net that loses a pin, a new net and a net whose wires all lie on M1 to M4 is routed again. A net with B1 wires above M4 may only gain a pin and keeps its wires (``_000752_`` and ``_042611_``, the two ``skip_count`` nets that cross to the counter on M5); a net that loses a pin with wires above M4 stops the stage
+   * - routing
+     - in a scratch copy, every other net, the clock nets included, is held as fixed special wiring, and only the changed nets are routed, on M2 to M4 with their pins on M1. A kept net's new pins reach it by a branch, routed to the net's own M2 to M4 wire nearest to them
+   * - splice
+     - the changed nets' wiring is copied into the patched layout, a branch joining its net's B1 wires, and the layout is checked for opens, dead ends and rings by metal alone
+   * - timing
+     - sign-off's extraction and timing in both modes at SS, TT and FF with B1's margins; a miss is mended by another choice of spares, a spare inverter pair or the changed nets' routing, never by a new or changed cell
+   * - finish
+     - B0's final stage without new fill, GDS, every own check against B1, and the hand-off views of B2
+
+Holding every other net as fixed wiring keeps the router off B1's wires: in B1 the router moved wires of 287 nets whose pins did not change, a clock net among them (run 12a). The changed nets stayed on M1 to M4, so the top layer was never raised, and the masks that B2 needs are M1 to M4 and V1 to V3. The sign-off's frozen table holds every layer from V4 up to M7 to B1's shapes.

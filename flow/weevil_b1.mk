@@ -130,7 +130,7 @@ b1-netlist-sim: $(B1_SRC)/patched.txt
 # the spare-cell map of the integration notes, written again from the routed B2 layout with the
 # gates that B2 took
 .PHONY: spare-map
-SPARE_MAP_RUN ?= 14a
+SPARE_MAP_RUN ?= 14b
 spare-map: $(or $(BUILD),build)/weevil_b2/final/weevil.def $(B1_BUILD)/plan/edits.tcl $(or $(BUILD),build)/weevil_b2/plan/edits.txt
 	$(PYTHON) scripts/spare_map.py --def $< --plan $(B1_BUILD)/plan/plan.txt --taken $(or $(BUILD),build)/weevil_b2/plan/plan.txt \
 	  --level B2 --run $(SPARE_MAP_RUN) --out doc/spare_map.rst

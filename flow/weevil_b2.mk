@@ -242,3 +242,13 @@ b2-patch-fails: $(B1_BUILD)/final/weevil.odb $(B2_EDITS)
 	    echo "b2-patch-fails: the $$case edit was applied"; exit 1; fi; \
 	  grep 'PATCH STOP' $$folder/patch.log; test ! -e $$folder/weevil.odb; \
 	done
+
+# setup and slew at SS at the D pins of the changed registers, in B1 and in B2
+.PHONY: b2-counter-timing
+b2-counter-timing: $(B2_BUILD)/start/counter_SS.txt $(B2_BUILD)/final/timing/counter_SS.txt
+$(B2_BUILD)/start/counter_SS.txt: $(B2_BUILD)/start/weevil.spef $(B2_FLOW)/counter.tcl
+	COUNTER_DB=$(B1_BUILD)/final/weevil.odb COUNTER_SPEF=$< COUNTER_REPORT=$@ $(B2_ENV) \
+	  $(call layout_run,$(B2_FLOW)/counter.tcl,$(basename $@).log) > /dev/null || (tail -5 $(basename $@).log; rm -f $@; false)
+$(B2_BUILD)/final/timing/counter_SS.txt: $(B2_BUILD)/final/timing/weevil.spef $(B2_FLOW)/counter.tcl
+	COUNTER_DB=$(B2_BUILD)/final/weevil.odb COUNTER_SPEF=$< COUNTER_REPORT=$@ $(B2_ENV) \
+	  $(call layout_run,$(B2_FLOW)/counter.tcl,$(basename $@).log) > /dev/null || (tail -5 $(basename $@).log; rm -f $@; false)
