@@ -416,6 +416,27 @@ The grade has hand-off views of its own, built as those of B1 (``make handoff LE
 
 The grade differs from B1 in cells only: 954 cells swapped to a faster Vt (543 of them scan flops), 85 resized, 281 buffers and inverters added, 29 moved and 703 nets routed again, all on data paths (runs/13_fast.rst). The clock tree is B1's cell for cell, so the mean flop insertion delay that the views take as the block's clock latency is within a picosecond of B1's. Leakage and switching grow with the swaps, and the power and IR drop of the sign-off are given below.
 
+Revision B2
+-----------
+
+B2 is B1 with two register changes: a read of ``SKIPS`` restarts the count as a write does, keeping the skips of its own cycle, and bits 15:8 of ``ID`` read the metal revision, 1 (see the interface document, Registers). Ports, pins, outline, supply straps, M7 bands, resets, port budgets, clocks at 952 and 2,500 ps, scan chains and timing views are B1's, and the module keeps the name ``weevil``. Software tells B2 from B1 by ``ID``. A chip that takes B2 takes it for all four instances, and B1's and B2's GDS, netlists and views must not be mixed in one chip.
+
+B2 is a metal-only ECO: every cell of B1 stands in its place with its master and orientation, fill included, so B1's base-layer masks serve B2. The masks that differ, from a layer-by-layer comparison of B1's and B2's GDS (``runs/b2_comparison.rst``), are these, and they are the set that B2 needs:
+
+.. list-table:: Masks of B2
+   :header-rows: 1
+
+   * - layers
+     - B2
+   * - base layers (active, gate, contacts and every layer below M1)
+     - B1's
+   * - M1, V1, M2, V2, M3, V3, M4
+     - new
+   * - V4, M5, V5, M6, V6, M7
+     - B1's
+
+B2 has hand-off views of its own, built as those of B1 (``make handoff LEVEL=weevil_b2`` into ``build/handoff/weevil_b2/``): netlist, SPEF at each corner, Liberty at SS, TT and FF, each written in a session of its own, constraints by mode, GDS and LEF. ``make check-handoff LEVEL=weevil_b2`` reads them back, finds both clocks at their periods in every mode and corner, and the FF clock-to-output of ``dec_valid`` in the model within 0.61 ps of the block's own timing. The abstract has B1's 331 pins and obstructions, listed in another order (run 14b), since no pin, obstruction or M7 band moved. The 19 spare gates that B2 took are marked in the spare map above, and 289 spare gates are left for later fixes.
+
 Estimates
 ---------
 

@@ -333,3 +333,30 @@ The RTL is frozen at commit e0c1679, its last change, from run 08c on: the first
      - 0
      - 57.8% (B0 outline)
      - 13_fast.rst
+   * - 14a
+     - uncommitted, before b9c0b5e
+     - 8
+     - B2 on run 12a by connection edits to 19 spare gates, gate by gate at the least distance, changed nets routed on M2 to M4 with every other wire held; sign-off slack, frozen, equiv, electrical and routing checks
+     - 71,016 (reference)
+     - 83,138 (0 added, moved or resized)
+     - -23.6 (``skips[3]``)
+     - not measured
+     - +5.2 ps at FF
+     - not run (incremental)
+     - 0
+     - 57.7% (B0 outline)
+     - 14_b2.rst
+   * - 14b
+     - 65f853c
+     - 8
+     - B2 on run 12a, both gates of a counter bit from one module, bits 3 and 1 in the module nearest the counter, to GDS; whole sign-off of the development build 29 of 29 applicable checks passed with the figures not yet recorded
+     - 71,016 (reference)
+     - 83,138 (0 added, moved or resized)
+     - +13.6
+     - 0
+     - +5.2 ps at FF
+     - not run (incremental)
+     - 0
+     - 57.7% (B0 outline)
+     - 14_b2.rst
+
