@@ -63,3 +63,19 @@ weevil_b1_fast,setup_slack_ns,0.005247
 weevil_b1_fast,synth_cells,71061
 weevil_b1_fast,timed_endpoints,101937
 weevil_b1_fast,wire_length_um,1.13637e+06
+weevil_b2,bench_cycles_per_frame,2045.65
+weevil_b2,bench_lanes,8
+weevil_b2,cell_area_um2,14518.7
+weevil_b2,core_area_um2,50790.3
+weevil_b2,die_area_um2,52773.7
+weevil_b2,excepted_endpoints,1282
+weevil_b2,exceptions,21
+weevil_b2,frame_cycles_at_16_lanes,1022.83
+weevil_b2,hold_slack_ns,0.005196
+weevil_b2,max_delays_ns,3.029
+weevil_b2,period_ns,0.952
+weevil_b2,power_mw,275.81
+weevil_b2,setup_slack_ns,0.013562
+weevil_b2,synth_cells,71016
+weevil_b2,timed_endpoints,101937
+weevil_b2,wire_length_um,1.13595e+06
