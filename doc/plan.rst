@@ -239,7 +239,7 @@ The two columns of pattern macros block M1 to M4 over nearly the full core heigh
 Clock tree and test
 -------------------
 
-core_clk has a register tree over about 23,000 flops, with clock gates at each unit, lane and bank, and a macro tree of its own over the 62 macro clock pins at ``LANES`` = 8 (each register file has a read and a write clock). The two trees share only the root buffer's input, so no macro loads a net of the register tree. The macro tree is aimed at a lead of 25% of the mean flop insertion delay, about 85 ps at SS and 55 ps at FF, which covers most of the 50 ps of hold that every macro input needs. Where it leads by more than 9 ps over that aim, a buffer at its head takes it back. Flop skew is held under 60 ps and the macro pins within 60 ps of their aim, at SS and at FF. fabric_clk is a small separate tree. The block is implemented flat, as one level, so its timing needs no flat analysis across a hierarchy. Every flop is scanned except the synchronizer stages and the reset synchronizers. 32 chains of at most 1,000 flops are stitched by location after the first global placement, and stitched again by clock leaf once the tree stands, so that a shift step sees skew only where its chain moves on to the next leaf. No chain mixes the two clocks. Clock gates take ``scan_en`` on their test enable.
+core_clk has a register tree over about 23,000 flops, with clock gates at each unit, lane and bank, and a macro tree of its own over the 62 macro clock pins at ``LANES`` = 8 (each register file has a read and a write clock). The two trees share only the root buffer's input, so no macro loads a net of the register tree. The macro tree is aimed at a lead of 25% of the mean flop insertion delay, about 85 ps at SS and 55 ps at FF, which covers most of the 50 ps of hold that every macro input needs. Where it leads by more than 9 ps over that aim, a buffer at its head takes it back. Flop skew is held under 60 ps and the macro pins within 60 ps of their aim, at SS and at FF, at the clock-tree stage on wires estimated on M5, where A0 has 46.7 and 40.6 ps. On sign-off's extraction of the routed layouts the same tree spreads the flops by 80.9 and 65.5 ps in A0 and B0, 81.3 and 65.9 ps in B1 and B2 and 81.2 and 65.7 ps in the fast grade, because a dozen long trunk nets that leave the channel between the pattern-table columns are slower once routed (``runs/skew.rst``). The 60 ps is therefore met at the tree stage only, and the routed timing, which sign-off checks at every corner, includes the routed spread. fabric_clk is a small separate tree. The block is implemented flat, as one level, so its timing needs no flat analysis across a hierarchy. Every flop is scanned except the synchronizer stages and the reset synchronizers. 32 chains of at most 1,000 flops are stitched by location after the first global placement, and stitched again by clock leaf once the tree stands, so that a shift step sees skew only where its chain moves on to the next leaf. No chain mixes the two clocks. Clock gates take ``scan_en`` on their test enable.
 
 Timing budget
 -------------
