@@ -220,7 +220,7 @@ Clocks and resets
 
 The two clocks are asynchronous to each other. Every signal between them crosses inside the block through a handshake with two-flop synchronizers, so the chip declares the two clocks asynchronous and needs no timing between them. In the shift mode both clocks run at 10 ns with ``scan_en`` high and both resets released.
 
-``core_rst_n`` is asserted asynchronously and can be released at any time, without relation to either clock. ``fabric_rst_n`` follows the rule for HRESETn, so it is asserted and released in step with ``fabric_clk`` and is timed as a fabric input. Neither reset depends on the other, and they can be released in either order. Both clocks must run while a reset is asserted, because every flop outside the reset synchronizers is reset synchronously and the minimum lengths count clock edges.
+``core_rst_n`` is asserted asynchronously and can be released at any time, without relation to either clock. ``fabric_rst_n`` follows the rule for HRESETn, so it is asserted and released in step with ``fabric_clk`` and is timed as a fabric input. Neither reset depends on the other, and they can be released in either order. Both clocks must run while a reset is asserted, because every flop outside the reset synchronizers is reset synchronously and the minimum lengths count clock edges. Outside a reset, ``fabric_clk`` may stop between AHB transfers. Decoding goes on, and events wait until the clock runs again.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

@@ -102,7 +102,7 @@ All ports are active high unless the name ends in ``_n``. The stream and decisio
      - both
      - chain outputs, low until the chains are stitched
 
-Every output is driven from a flop. A transfer takes place on a rising edge of the port's clock at which both valid and ready are high. ``llr_ready`` and ``dec_valid`` are also low while the core domain is in reset.
+Every output is driven from a flop. A transfer takes place on a rising edge of the port's clock at which both valid and ready are high. ``llr_ready`` and ``dec_valid`` are also low while the core domain is in reset. ``llr_valid`` may fall before its beat is taken, and only beats that are transferred are counted.
 
 A0, B0, B1 and B2 are specified with ``core_clk`` at 952 ps and the fast grade of B1 at 870 ps. The fast grade is B1 in every other respect, with the same ports, registers, behaviour and module name, so one grade serves all instances of a chip. B2 differs from B1 only in the ``ID`` and ``SKIPS`` registers. The port budgets outside the block stay in picoseconds in both grades, so only the time inside the block shrinks.
 
@@ -213,7 +213,7 @@ The pattern table holds 512 pattern words of 256 bits. Word w holds patterns 16w
 
 The list of every frame is words 0, 1, 2 and onwards, up to and including the first word whose end-of-list bit is set, or word 511. An entry whose valid bit is clear gives no candidate. A valid entry gives the set S of the word's shared position (if valid), position A (if valid) and position B (if valid), so S has up to three members. A valid entry whose S is empty gives the order-0 candidate again, at its own index.
 
-A valid entry is skipped, and gives no candidate, when a member of S is k or more for the frame's code, or when two of its valid positions are equal. Each such entry sets the frame's skipped-entry flag and adds one to ``SKIPS``.
+A valid entry is skipped, and gives no candidate, when a member of S is k or more for the frame's code, or when two of the valid positions among the word's shared position and the entry's positions A and B are equal. Each such entry sets the frame's skipped-entry flag and adds one to ``SKIPS``.
 
 Decision stream
 ---------------
@@ -299,7 +299,7 @@ Memories
 
 Part p of a memory word is bits 32p + 31 to 32p, at the word's address plus 4p. A generator word has parts 0 and 1, and a pattern word parts 0 to 7.
 
-A write of any part but the last goes into the staging register at the part's place and completes with OKAY. A write of the last part (1 or 7) completes the staging register with its data and writes all of it to the addressed word. The staging register is not tied to an address, so software writes the parts of each word in order, ending with the last. The staging register is one for both memories and is not cleared by a memory write.
+A write of any part but the last goes into the staging register at the part's place and completes with OKAY. A write of the last part (1 or 7) completes the staging register with its data and writes all of it to the addressed word. The staging register is not tied to an address, so software writes the parts of each word in order, ending with the last. The staging register is one for both memories, and neither a memory write nor a reset clears it.
 
 A read of any part returns that part of the word as it is in the memory, not in the staging register.
 
@@ -324,7 +324,7 @@ Reads of either memory are always allowed, also while frames are decoded. A fram
 Registers
 ~~~~~~~~~
 
-Reserved bits read as zero, and writes to them are ignored. Writes to the read-only registers complete with OKAY and change nothing. Registers of the core domain are reached through the crossing, with the same wait states as a memory read.
+Reserved bits read as zero, and writes to them are ignored. Writes to the read-only registers complete with OKAY and change nothing, except that a write to ``STATUS`` gets ERROR during a core reset (see Resets). Registers of the core domain are reached through the crossing, with the same wait states as a memory read.
 
 .. list-table::
    :header-rows: 1
@@ -387,9 +387,11 @@ With 8 lanes, ``ID`` reads 0x5745_0008 in B1 and 0x5745_0108 in B2.
    * - bits
      - field
    * - 7:0
-     - busy, one bit per code: frames of the code have been taken and their decisions have not left
+     - busy, one bit per code, set while a frame of the code is busy, decoded or not
    * - 8
      - any frame busy, of any code, decoded or not
+
+A frame is busy from the core cycle after its header is taken until the transfer of its decision.
 
 .. list-table:: ``SKIPS``
    :header-rows: 1
@@ -399,7 +401,7 @@ With 8 lanes, ``ID`` reads 0x5745_0008 in B1 and 0x5745_0108 in B2.
    * - 31:0
      - number of skipped entries since the last restart, held at 0xFFFF_FFFF
 
-Software samples the count by reading ``SKIPS``. A read returns the count as it stood before the core cycle in which the read is carried out. A write of any value restarts the count, and in B2 a read restarts it too. Which skips a restart keeps depends on the revision.
+Software samples the count by reading ``SKIPS``. A read returns the count as it stood before the core cycle in which the read is carried out. The skipped entries of a frame are added to the count before its decision leaves. A write of any value restarts the count, and in B2 a read restarts it too. Which skips a restart keeps depends on the revision.
 
 .. list-table:: ``SKIPS`` by revision
    :header-rows: 1
@@ -433,7 +435,7 @@ In B2 a driver that only reads ``SKIPS`` loses no skip. In A0, B0 and B1 a drive
    * - 3
      - a decision left with the skipped-entry flag
 
-``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. Events reach ``IRQ_STATUS`` a few fabric cycles after the decision leaves. Every event sets its bit, however closely events follow each other, and an event that arrives in the same cycle as a write that clears its bit leaves the bit set.
+``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. An event reaches ``IRQ_STATUS`` at most 11 fabric cycles after the transfer of its decision, and ``irq`` follows in the same cycle. Every event sets its bit, however closely events follow each other, and an event that arrives in the same cycle as a write that clears its bit leaves the bit set.
 
 .. list-table:: ``CODE_CFG``
    :header-rows: 1
@@ -454,7 +456,7 @@ A write to ``CODE_CFG`` gets ERROR, and changes nothing, when it would change n 
 Reloading a code
 ~~~~~~~~~~~~~~~~
 
-A frame's header is checked against ``CODE_CFG`` when it is taken, and frames that were taken while the code was enabled are decoded with it. To reload code c, software clears its enable, reads ``STATUS`` until busy bit c is clear, writes the new generator words and settings, and enables it again. A write that comes too early gets ERROR. The pattern table is reloaded the same way with every code disabled and ``STATUS`` bit 8 clear.
+A frame's header is checked against ``CODE_CFG`` when it is taken, and frames that were taken while the code was enabled are decoded with it. To reload code c, software clears its enable, reads ``STATUS`` until busy bit c is clear, writes the new generator words and settings, and enables it again. Frames of code c keep busy bit c set even while the code is disabled, so they must be held back until the bit is clear. A write that comes too early gets ERROR. The pattern table is reloaded the same way with every code disabled and ``STATUS`` bit 8 clear.
 
 Requests that meet
 ------------------
@@ -471,7 +473,7 @@ Requests that meet
    * - ``CODE_CFG`` write during a frame of that code
      - enable changes take effect for headers taken after the write completes; n and k changes get ERROR
    * - header taken in the same cycle as an enable change reaches the core
-     - the order is free: the frame is taken either as enabled or as disabled, and ``STATUS`` shows it as busy in the first case
+     - the order is free: the frame is taken either as enabled or as disabled, and ``STATUS`` shows it as busy in either case
    * - decision held by back-pressure
      - the beat holds; no later decision overtakes it
    * - ``SKIPS`` read or write in the same core cycle as a skip
@@ -502,7 +504,7 @@ The decision outputs after a core reset differ between revisions.
 
 In B1 and B2 the third edge is counted as the SRAM window is: an assertion that misses the setup time of the first timed stage at an edge is counted from the next edge, so the outputs then read 0 from the fourth. Before that edge they may still show the old beat, but ``dec_valid`` is already low. ``dec_valid``, ``llr_ready`` and every other output behave through a core reset in B1 and B2 as in A0 and B0. ``fabric_rst_n`` does not reach the decision outputs in any revision, so a fabric reset alone leaves them as they are. The 10 ns minimum length of ``core_rst_n`` covers the three edges at ``core_clk`` of 1.05 GHz, and at the fast grade's 1.15 GHz.
 
-Events of decisions that leave while ``fabric_rst_n`` is asserted are lost, and an event within three core cycles of its assertion or release may be lost or kept.
+Events that have not reached ``IRQ_STATUS`` when ``fabric_rst_n`` is asserted are lost, and so are events of decisions that leave while it is asserted, except that an event within three core cycles of the release may be lost or kept. An event of a decision that left less than 11 fabric cycles before ``core_rst_n`` is asserted may be lost.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
