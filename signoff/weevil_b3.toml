@@ -1,0 +1,131 @@
+include = "signoff/weevil_b3.limits.toml"
+design = "design_b3.json"
+patience = 3
+
+# the B2 build that B3 starts from and the B3 build; make writes B3's sources and constraints into $b3/src
+[vars]
+b2 = "build/weevil_b2"
+b3 = "build/weevil_b3"
+
+[files]
+synth = "$b3/synth/weevil.v"
+def = "$b3/final/weevil.def"
+gds = "$b3/final/weevil.gds"
+
+# B3 is a functional ECO on the routed B2 layout
+[frozen]
+start = "$b2/final/weevil.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "B3 changes the logic by design, so only the pins, their order and the outline are held here, and the project's comparison with B2 holds the rest. It adds the two flops of u_reset.u_core_rst_fabric_sync and the copied cones (eco3_0 and up) of the changed pins: the D pins and clock gate enables of u_ahb that the fabric copy of the core reset reached through logic, the enables of the staging and last-part gates, and the D pins of u_front.u_genstore.ram_wdata[63:32]. The 32 flops and the clock gate of staging part 7 stay where they are as u_ahb.last_data and u_ahb.u_last_gate. It removes the B2 gates of the old cones that the reconnection leaves without loads, each named in the comparison. No B2 cell moves."
+
+[[mode]]
+name = "func"
+sdc = ["$b3/src/sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["$b3/src/sdc/shift.sdc"]
+
+# macros with typical views only; the register files and fakeram7_64x256 use the project's own models
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["sim/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-flop reset synchronizers u_reset.u_core_block (core_clk) and u_reset.u_core_rst_fabric (fabric_clk). Their outputs rise with it: u_core_block gates llr_ready and dec_valid and feeds two timed stages, and u_core_rst_fabric feeds only the first stage of u_reset.u_core_rst_fabric_sync, whose output is the core reset for every fabric flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fabric_rst_n"]
+to = ["u_reset.u_fabric_rst_core.*"]
+reason = "timed on fabric_clk like HRESETn and used synchronously in the fabric domain; its only path into core_clk is the synchronizer u_reset.u_fabric_rst_core, which returns the core side of the crossing to idle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.xreq$*"]
+reason = "request level of the four-phase handshake, synchronized into core_clk by u_xcore.u_xreq_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_xcore.xack$*"]
+reason = "acknowledge level of the four-phase handshake, synchronized into fabric_clk by u_ahb.u_xack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_xcore.event_req$*"]
+reason = "event request level, synchronized into fabric_clk by u_ahb.u_event_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.event_ack$*"]
+reason = "event acknowledge level, synchronized into core_clk by u_xcore.u_event_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.xreq_write$*", "u_ahb.xreq_address*", "u_ahb.g_stage*.staging*", "u_ahb.last_data*"]
+reason = "request command, address, staging data and the last part are held while xreq is high and are taken by the clock gate u_xcore.u_capture_gate, whose enable follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_xcore.xack_error$*", "u_xcore.xack_rdata*"]
+reason = "answer held while xack is high, taken into the AHB response registers and the enables of the staging clock gates only while xreq and the synchronized xack are both high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_xcore.event_bits*"]
+reason = "event bits held while event_req is high, taken into IRQ_STATUS only on the first cycle of the synchronized event request"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["dec_metric[14]", "dec_metric[15]"]
+reason = "a metric is at most 64 x 127 + 3 x 127 = 8,509 and fits in 14 bits, so the specification ties the top two bits of dec_metric to zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave takes every burst as single transfers and ignores protection and lock, as the specification states; IDLE and BUSY both get a zero-wait OKAY and NONSEQ and SEQ both start a transfer, so only ahb_htrans[1] is decoded"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after the floorplan, and scan_en is low in the functional mode"
+
+[power]
+workload = "test=workload"
+
+[[coverage.exclude]]
+module = "weevil_engine"
+text = ["default: emit_state <= EMIT_IDLE;"]
+reason = "emit_state is reset to EMIT_IDLE and only ever assigned one of its nine named states, so no functional input gives one of the seven unused codes of the 4-bit register"
+
+[[coverage.exclude]]
+module = "weevil_engine_recover"
+text = ["default: state <= REC_IDLE;"]
+reason = "state is reset to REC_IDLE and only ever assigned one of its six named states, so no functional input gives one of the two unused codes of the 3-bit register"
