@@ -9,18 +9,19 @@ KLAYOUT_PYTHON ?= python3
 -include flow/weevil.mk
 -include flow/weevil_b0.mk
 -include flow/weevil_b1.mk
--include flow/weevil_b1_fast.mk
 -include flow/weevil_b2.mk
+-include flow/weevil_b3.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/b0_checks.mk
 -include scripts/b1_checks.mk
--include scripts/fast_checks.mk
 -include scripts/b2_bench.mk
+-include scripts/b3_bench.mk
+-include scripts/b3_checks.mk
 -include scripts/skew.mk
 -include sim/netlist.mk
 
-.PHONY: cases check-cases lint bench early check-place check-final signoff-timing bench-four-state ci ci-function ci-layout ci-early ci-a0-final ci-a0-routed ci-a0-timing ci-a0-checks ci-b0 ci-b0-checks ci-b1 ci-b1-checks ci-fast ci-b2 signoff
+.PHONY: cases check-cases lint bench early check-place check-final signoff-timing bench-four-state ci ci-function ci-layout ci-early ci-a0-final ci-a0-routed ci-a0-timing ci-a0-checks ci-b0 ci-b0-checks ci-b1 ci-b1-checks ci-b2 ci-b3 signoff
 
 # test vectors from the reference model
 cases:
@@ -65,14 +66,15 @@ EARLY_CORES ?= 3
 
 # the patched sources are written once, ahead of both branches that read them
 ci:
-	$(MAKE) -j1 b1-src b2-src
+	$(MAKE) -j1 b1-src b2-src b3-src
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function: check-cases bench-four-state b1-bench-four-state b2-bench-four-state b2-bench-on-b1
+ci-function: check-cases bench-four-state b1-bench-four-state b2-bench-four-state b2-bench-on-b1 \
+  b3-bench-four-state b3-bench-on-b2
 	signoff run signoff/weevil.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	signoff run signoff/weevil_b1.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_b1
-	signoff run signoff/weevil_b1_fast.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_fast
 	signoff run signoff/weevil_b2.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_b2
+	signoff run signoff/weevil_b3.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_b3
 
 ci-layout:
 	$(MAKE) -j1 place check-place check-scripts
@@ -107,23 +109,15 @@ ci-b0-checks:
 	signoff run signoff/weevil_b0.toml -j $(SIGNOFF_CORES) -D a0=$(BUILD)/weevil -D b0=$(BUILD)/weevil_b0 \
 	  --early $(BUILD)/weevil_b0/final/weevil.def --out $(BUILD)/signoff/early_b0
 
-# B1's checks beside the fast grade's ECO and B2's on the B1 database
+# B1's checks beside B2's ECO on the B1 database, and B3's on B2's
 ci-b1:
 	$(MAKE) -j1 b1-gds THREADS=6
-	$(MAKE) -j3 ci-b1-checks ci-fast ci-b2
+	$(MAKE) -j2 ci-b1-checks ci-b2-b3
 
 ci-b1-checks:
 	$(MAKE) -j1 check-b1 b1-equiv b1-contain b1-netlist-sim
 	signoff run signoff/weevil_b1.toml -j $(SIGNOFF_CORES) -D b0=$(BUILD)/weevil_b0 -D b1=$(BUILD)/weevil_b1 \
 	  --early $(BUILD)/weevil_b1/final/weevil.def --out $(BUILD)/signoff/early_b1
-
-# the fast grade to GDS, its timing in four sessions side by side, its checks and early sign-off
-ci-fast:
-	$(MAKE) -j1 check-fast-sources fast-gds THREADS=6
-	$(MAKE) -j4 fast-start fast-timing THREADS=2
-	$(MAKE) -j1 fast-compare fast-equiv fast-equiv-b1 fast-netlist-sim fast-picture
-	signoff run signoff/weevil_b1_fast.toml -j $(SIGNOFF_CORES) -D b1=$(BUILD)/weevil_b1 -D fast=$(BUILD)/weevil_b1_fast \
-	  --early $(BUILD)/weevil_b1_fast/final/weevil.def --out $(BUILD)/signoff/early_fast
 
 # B2 to GDS, its timing in six sessions a layout side by side, its checks and early sign-off
 ci-b2:
@@ -133,23 +127,34 @@ ci-b2:
 	signoff run signoff/weevil_b2.toml -j $(SIGNOFF_CORES) -D b1=$(BUILD)/weevil_b1 -D b2=$(BUILD)/weevil_b2 \
 	  --early $(BUILD)/weevil_b2/final/weevil.def --out $(BUILD)/signoff/early_b2
 
-# Both levels from the sources to GDS, the whole sign-off of each in turn, then every own
-# check, each run to its end. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
+# B3 to GDS once B2 is built, its timing in six sessions side by side, its checks, proof, gate-level
+# runs and early sign-off
+ci-b2-b3:
+	$(MAKE) -j1 b2-src b2-gds THREADS=4
+	$(MAKE) -j2 ci-b2 ci-b3
+
+ci-b3:
+	$(MAKE) -j1 b3-src b3-gds THREADS=6
+	$(MAKE) -j6 b3-timing THREADS=2
+	$(MAKE) -j1 check-b3 b3-equiv b3-netlist-sim
+	signoff run signoff/weevil_b3.toml -j $(SIGNOFF_CORES) -D b2=$(BUILD)/weevil_b2 -D b3=$(BUILD)/weevil_b3 \
+	  --early $(BUILD)/weevil_b3/final/weevil.def --out $(BUILD)/signoff/early_b3
+
+# Every level from the sources to GDS, the whole sign-off of each in turn, then every own check,
+# each run to its end. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: gds b0-gds b1-gds fast-gds b2-gds
-	$(MAKE) -k -j1 signoff-weevil signoff-weevil_b0 signoff-weevil_b1 signoff-weevil_b1_fast signoff-weevil_b2; verdicts=$$?; \
+signoff: gds b0-gds b1-gds b2-gds b3-gds
+	$(MAKE) -k -j1 signoff-weevil signoff-weevil_b0 signoff-weevil_b1 signoff-weevil_b2 signoff-weevil_b3; verdicts=$$?; \
 	$(MAKE) -k check-final check-targets check-scripts cts routed-timing equiv-final scan-shift reset-x \
 	  check-b0 b0-compare b0-equiv b0-netlist-sim check-b1 b1-equiv b1-contain b1-netlist-sim b1-bench-four-state \
-	  check-fast-sources fast-start fast-timing fast-equiv fast-equiv-b1 fast-netlist-sim fast-picture \
 	  check-b2-plan b2-patch-fails b2-start b2-timing b2-compare b2-compare-fails b2-equiv b2-equiv-b1 b2-equiv-b1-fails \
-	  b2-netlist-sim b2-picture b2-counter-timing b2-bench-four-state b2-bench-on-b1 skew-survey \
+	  b2-netlist-sim b2-picture b2-counter-timing b2-bench-four-state b2-bench-on-b1 \
+	  b3-timing check-b3 b3-equiv b3-netlist-sim b3-bench-four-state b3-bench-on-b2 skew-survey \
 	  DEF=$(BUILD)/weevil/final/weevil.def NETLIST=$(BUILD)/weevil/final/weevil.v; checks=$$?; \
-	$(MAKE) -k fast-compare FAST_B1_SIGNOFF=$(BUILD)/signoff/weevil_b1/report.json \
-	  FAST_SIGNOFF=$(BUILD)/signoff/weevil_b1_fast/report.json; compare=$$?; \
-	test $$verdicts -eq 0 -a $$checks -eq 0 -a $$compare -eq 0
+	test $$verdicts -eq 0 -a $$checks -eq 0
 
-.PHONY: signoff-weevil signoff-weevil_b0 signoff-weevil_b1 signoff-weevil_b1_fast
+.PHONY: signoff-weevil signoff-weevil_b0 signoff-weevil_b1
 signoff-weevil:
 	signoff run signoff/weevil.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/weevil
 
@@ -168,10 +173,11 @@ signoff-weevil_b2: b2-src b2-synth
 	signoff run signoff/weevil_b2.toml $(SIGNOFF_FLAGS) -D b1=$(BUILD)/weevil_b1 -D b2=$(BUILD)/weevil_b2 \
 	  --out $(BUILD)/signoff/weevil_b2
 
-# the fast grade's bench at 870 ps, on B1's patched sources
-signoff-weevil_b1_fast: b1-src
-	signoff run signoff/weevil_b1_fast.toml $(SIGNOFF_FLAGS) -D b1=$(BUILD)/weevil_b1 -D fast=$(BUILD)/weevil_b1_fast \
-	  --out $(BUILD)/signoff/weevil_b1_fast
+# B3's bench, coverage, mutants and RTL checks read its sources, and its modes its constraints, under build/
+.PHONY: signoff-weevil_b3
+signoff-weevil_b3: b3-src b3-synth
+	signoff run signoff/weevil_b3.toml $(SIGNOFF_FLAGS) -D b2=$(BUILD)/weevil_b2 -D b3=$(BUILD)/weevil_b3 \
+	  --out $(BUILD)/signoff/weevil_b3
 
 # the bench in the four-state simulator, and from random start states
 bench-four-state:

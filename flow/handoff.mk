@@ -13,8 +13,8 @@ HANDOFF_FLOW := flow/handoff
 HANDOFF_DB := $(HANDOFF_FROM)/final/weevil.odb
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-# the fast grade's constraints differ from B1's in the core period
-HANDOFF_SDC_DIR ?= $(if $(filter weevil_b1_fast,$(LEVEL)),sdc_b1_fast,sdc)
+# the fast grade's constraints differ from B1's in the core period, and B3's are patched under build/
+HANDOFF_SDC_DIR ?= $(if $(filter weevil_b1_fast,$(LEVEL)),sdc_b1_fast,$(if $(filter weevil_b3,$(LEVEL)),$(B3_SRC)/sdc,sdc))
 
 HANDOFF_VIEWS := weevil.gds weevil.lef weevil.v weevil.spef \
   $(foreach corner,$(HANDOFF_CORNERS),weevil_$(corner).spef weevil_$(corner).lib) \

@@ -7,43 +7,35 @@ SKEW_THREADS ?= 2
 SKEW_WORST ?= 20
 
 # Each view is a layout, the setup and constraints that time it, and whether it is routed. The
-# tree stage is A0's, which B0, B1 and the fast grade keep. tree is the clock report's reading of
-# the stage's DEF, with every clock wire priced on the tree's layer. tree_db is the stage's
-# database, which keeps the clock routing layers, so the estimate prices the trunks on those as it
-# did for the tree builder. The _fast views time the stage at the fast grade's period.
-SKEW_ROUTED := a0 b0 b1 fast
-SKEW_TREES := tree tree_db tree_fast tree_fast_db
+# tree stage is A0's, which B0, B1, B2 and B3 keep. tree is the clock report's reading of the
+# stage's DEF, with every clock wire priced on the tree's layer. tree_db is the stage's database,
+# which keeps the clock routing layers, so the estimate prices the trunks on those as it did for
+# the tree builder.
+SKEW_ROUTED := a0 b0 b1 b3
+SKEW_TREES := tree tree_db
 SKEW_BREAKDOWN ?= b1
 SKEW_VIEWS := $(SKEW_ROUTED) $(SKEW_TREES)
 
 skew_layout_a0 := $(WEEVIL_BUILD)/final/weevil.def
 skew_layout_b0 := $(B0_BUILD)/final/weevil.def
 skew_layout_b1 := $(B1_BUILD)/final/weevil.def
-skew_layout_fast := $(FAST_BUILD)/final/weevil.def
+skew_layout_b3 := $(B3_BUILD)/final/weevil.def
 skew_layout_tree := $(WEEVIL_BUILD)/cts/weevil.def
 skew_layout_tree_db := $(WEEVIL_BUILD)/cts/weevil.odb
-skew_layout_tree_fast := $(WEEVIL_BUILD)/cts/weevil.def
-skew_layout_tree_fast_db := $(WEEVIL_BUILD)/cts/weevil.odb
 
 skew_setup_a0 := $(WEEVIL_SETUP)
 skew_setup_b0 := $(B0_SETUP)
 skew_setup_b1 := $(B1_SETUP)
-skew_setup_fast := $(FAST_SETUP)
+skew_setup_b3 := $(B3_SETUP)
 skew_setup_tree := $(WEEVIL_SETUP)
 skew_setup_tree_db := $(WEEVIL_SETUP)
-skew_setup_tree_fast := $(WEEVIL_SETUP)
-skew_setup_tree_fast_db := $(WEEVIL_SETUP)
 
-skew_sdc_fast := $(FAST_SDC_DIR)/func.sdc
-skew_sdc_tree_fast := $(FAST_SDC_DIR)/func.sdc
-skew_sdc_tree_fast_db := $(FAST_SDC_DIR)/func.sdc
+skew_sdc_b3 := $(B3_SRC)/sdc/func.sdc
 skew_sdc = $(or $(skew_sdc_$(1)),$(WEEVIL_SDC))
 
 # the tree stages time the worst setup paths of these routed views
 skew_pairs_tree := b1
 skew_pairs_tree_db := b1
-skew_pairs_tree_fast := fast
-skew_pairs_tree_fast_db := fast
 
 .PHONY: skew-survey skew-sessions FORCE
 
