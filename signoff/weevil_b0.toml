@@ -56,7 +56,7 @@ model = ["sim/macros/fakeregfile_128x64.v"]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through the two-flop reset synchronizers u_reset.u_core_block (core_clk) and u_reset.u_core_rst_fabric (fabric_clk)"
+reason = "asserted asynchronously and released through the two-flop reset synchronizers u_reset.u_core_block (core_clk) and u_reset.u_core_rst_fabric (fabric_clk). Their outputs rise with it: u_core_block gates llr_ready and dec_valid and feeds two timed stages, and u_core_rst_fabric reaches the D pins of u_ahb's crossing flops through logic with no fabric_clk stage, so one fabric edge can be split between them (mended in B3). The crossing check does not judge what a synchronizer's output feeds"
 
 [[crossing]]
 scheme = "synchroniser"
