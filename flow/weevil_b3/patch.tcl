@@ -6,6 +6,11 @@ set_thread_count $route_threads
 read_corner_libraries
 read_db $::env(PATCH_START)
 set reports $::env(FLOW_BUILD)/patch
+
+# B2's database was read back from DEF, which keeps no supply connection rules, so new cells and
+# fill would be left off the supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 file mkdir $reports
 set block [ord::get_db_block]
 
