@@ -23,6 +23,9 @@ EQUIV_NETLISTS = tclsh tools/equiv_netlists.tcl
 # the bench in the four-state simulator
 SIMULATOR_BENCH = bash tools/simulator_bench.sh
 
+# one bench in the four-state simulator: its file list, its top and its log
+simulator_run = timeout 900 poppy sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1
+
 # gate-level runs of a netlist in the four-state simulator, with the kit's cell models
 NETLIST_SIM = bash tools/netlist_sim.sh
 EQUIV_NETLISTS_SCRIPT = tools/equiv_netlists.tcl
