@@ -5,7 +5,9 @@ set_input_delay {*}[dict get $outside fabric_clk] -max 1125 [get_ports fabric_rs
 set_input_delay {*}[dict get $outside fabric_clk] -min 0 [get_ports fabric_rst_n]
 
 # core_rst_n has no clock and only reaches the asynchronous pins of the two reset synchronizers,
-# which resynchronize its release. its assertion is bounded to one core cycle and hold is not checked.
+# which resynchronize its release. their outputs rise with it. the core one gates llr_ready and
+# dec_valid and feeds two timed stages, and the fabric one reaches the crossing flops of u_ahb
+# through logic. the path is bounded to one core cycle and hold is not checked.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 870
 set_false_path -hold -from [get_ports core_rst_n]
 
