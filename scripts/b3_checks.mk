@@ -56,13 +56,26 @@ $(B3_BUILD)/equiv/final/pass.txt: $(B3_BUILD)/final/weevil.v $(B3_RTL) $(B3_BUIL
 	  $(EQUIV) final > $(@D)/equiv.log 2>&1 || (tail -5 $(@D)/equiv.log; false)
 	@cat $@ $(@D)/time.txt
 
-# the scan shift through every chain and the four-state reset run on the B3 netlist
-b3-netlist-sim: $(B3_SRC)/patched.txt
+# the scan shift through every chain and the four-state reset run on the B3 netlist, with A0's
+# stitch report under B3's names
+B3_STITCH_REPORT := $(B3_BUILD)/final/stitch_report.txt
+$(B3_STITCH_REPORT): $(B0_STITCH_REPORT) $(B3_BUILD)/patch/changes.txt scripts/stitch_renamed.py
+	$(PYTHON) scripts/stitch_renamed.py --report $(B0_STITCH_REPORT) --changes $(B3_BUILD)/patch/changes.txt --out $@
+
+b3-netlist-sim: $(B3_SRC)/patched.txt $(B3_STITCH_REPORT)
 	$(MAKE) scan-shift reset-x NETLIST=$(B3_BUILD)/final/weevil.v NETLIST_NAME=weevil_b3_final \
-	  SCAN_STITCH_REPORT=$(B0_STITCH_REPORT) RESET_X_BENCH=$(B3_SRC)/tb/reset_x_tb.sv \
+	  SCAN_STITCH_REPORT=$(B3_STITCH_REPORT) RESET_X_BENCH=$(B3_SRC)/tb/reset_x_tb.sv \
 	  SCAN_SHIFT_BENCH=$(B3_SRC)/tb/scan_shift_tb.sv SCAN_SPARES=spare_
 
 # the run's comparison and layout picture, as the documents quote them
-record-b3: b3-compare
+record-b3: b3-compare b3-picture
 	cp $(B3_CHECKS)/b3_comparison.rst runs/b3_comparison.rst
 	cp $(B3_BUILD)/final/weevil.png runs/b3_layout.png
+	cp $(B3_BUILD)/final/eco_cells.png runs/b3_eco_cells.png
+
+# the cells that B3 added, resized or moved, marked over the routed layout
+.PHONY: b3-picture
+b3-picture: $(B3_BUILD)/final/eco_cells.png
+$(B3_BUILD)/final/eco_cells.png: $(B3_BUILD)/final/weevil.def $(B2_BUILD)/final/weevil.def scripts/eco_picture.py
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py --reference $(B2_BUILD)/final/weevil.def --def $< --setup $(WEEVIL_SETUP) \
+	  --title "B3: cells that the ECO added, and the 33 kept cells that it renamed, over the routed layout" --out $@
