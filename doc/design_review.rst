@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against the requirements by working concrete cases through it: frames in ordinary operation, limits, errors and mode changes, and the budgets recomputed from the figures of the plan. Each row below is a fault that a case showed, with its fix and the test or run that covers it. Rows R1 to R12 come from the first pass over the plan, S1 to S5 from a second pass, T1 to T5 from a pass over the plan for B0 and the hand-off, read against run 08c, U1 to U5 from a pass over the plan for B1, read against B0 run 11a and release 1.0, V1 to V6 from a pass over the plan for the fast grade of B1, read against B1 run 12a and release 1.1, and W1 to W5 from a pass over the plan for B2, read against the routed B1 build and release 1.2.
+The plan was checked against the requirements by working concrete cases through it: frames in ordinary operation, limits, errors and mode changes, and the budgets recomputed from the figures of the plan. Each row below is a fault that a case showed, with its fix and the test or run that covers it. Rows R1 to R12 come from the first pass over the plan, S1 to S5 from a second pass, T1 to T5 from a pass over the plan for B0 and the hand-off, read against run 08c, U1 to U5 from a pass over the plan for B1, read against B0 run 11a and release 1.0, V1 to V6 from a pass over the plan for the fast grade of B1, read against B1 run 12a and release 1.1, W1 to W5 from a pass over the plan for B2, read against the routed B1 build and release 1.2, and X1 to X7 from a pass over the plan for B3, read against the routed B2 build and B3's first layouts.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +202,38 @@ The plan was checked against the requirements by working concrete cases through 
      - medium
      - The doubly patched sources are synthesized with A0's settings only as the reference, which ``signoff/weevil_b2.toml`` names as its synthesized netlist.
      - the sign-off's logic group on B2 (run 14b), ``make b2-equiv`` against the doubly patched RTL, and ``make b2-equiv-b1`` against B1 outside the changed cones, seen to fail in ``make b2-equiv-b1-fails``
+   * - X1
+     - In B3 the error of the answer (``u_xcore.xack_error``, on ``core_clk``) also closes the staging gates of ``u_ahb``, a path into ``fabric_clk`` that no exception bounded. The first B3 layout timed it as a same-clock path and read -681.9 ps of setup at SS on the seven staging gates' enables.
+     - high
+     - The path is the answer's qualified crossing: the error is held while ``xack`` is high and taken only while ``xreq`` and the synchronized ``xack`` are both high. It is bounded to one core period with ``-ignore_clock_latency`` and its hold is not checked, as the answer's path into the response registers, and the crossing row names the gates.
+     - the repair stage's slack on sign-off's extraction (fabric setup +337.3 ps at SS), ``make b3-timing`` at SS, TT and FF in both modes, and the sign-off's crossings, constrained and slack checks on B3
+   * - X2
+     - A path delay whose ``-to`` names the staging clock-gate cells also names their clock pins, and the timer then warns that the clock paths through the gates may be timed by the exception (seven warnings in the first B3 repair).
+     - medium
+     - The bound ends at the gates' ``ENA`` pins alone.
+     - no such warning in the repair log of B3, and the sign-off's exceptions check
+   * - X3
+     - Bit 8 of the read data is among the pins that the fabric copy of the core reset reached, so its whole D cone is copied from B3's synthesis, and the two gates of ``spare_37`` that B2 wired into it lose their loads.
+     - low
+     - They are removed with the old cone, as the comparison lists, and the integration notes say which spares are gone. The other spare modules stay as B2 left them.
+     - ``make b3-compare`` (every removed cell listed in the patch's change list)
+   * - X4
+     - The AHB logic is dense, and the legalizer put 115 of the new cells up to 23 um from the places that the plan gave them, so the copied cones and the two synchronizer flops get longer wires than in synthesis.
+     - medium
+     - The repair on sign-off's extraction sizes and buffers the new cells, and the synchronizer flops go on the clock net of the reset synchronizer's flops, beside them.
+     - ``make b3-timing`` and the sign-off's slack and electrical checks on B3
+   * - X5
+     - Only the nets whose pins changed are given to the router, but it moves wires of other nets to make way, as in B1, clock nets among them.
+     - medium
+     - None in the route: the router has no setting that holds other wires. The comparison counts every net routed again with unchanged pins and fails on one farther than 10 um from the change, and the sign-off times the moved wires.
+     - ``make b3-compare``: 141 nets moved within 1.5 um of the change, 9 of them clock nets, none farther; the sign-off's slack and clocks checks
+   * - X6
+     - The interface says that a write with an ERROR response changes nothing, and Resets that a memory write crossing at a core reset gets ERROR and is either made in full or not made. A write whose acknowledge is on its way when the fabric side takes the reset is made by the core and still gets ERROR.
+     - medium
+     - The rule is stated with its exception: a memory write that a core reset ends with ERROR may have been made. The staging register is left alone on every ERROR.
+     - the interface document (AHB-Lite port and Resets), and ``staging_core_reset``, in which the core reset meets a generator last part at the crossing
+   * - X7
+     - B2's final database is read back from its spliced DEF, which keeps no supply connection rules, so the cells that B3 adds and the fill of its final stage are left off ``VDD`` and ``VSS``. The sign-off's grid check found 768,094 fill supply pins on no net in the first B3 layout.
+     - high
+     - The patch stage sets A0's rules (every ``VDD`` pin to ``VDD``, every ``VSS`` pin to ``VSS``) before the edits, so the final stage's connection reaches every new cell and the fill.
+     - the sign-off's grid check on B3

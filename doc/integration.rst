@@ -234,7 +234,7 @@ The two clocks are asynchronous to each other. Every signal between them crosses
    * - both together
      - the longer of the two
 
-After the release of ``core_rst_n``, ``llr_ready`` rises at the fifth rising edge of ``core_clk``, and AHB transfers to the core domain are taken from the third rising edge of ``fabric_clk``. Earlier transfers to the core domain get ERROR. After the release of ``fabric_rst_n``, a transfer in the first fabric cycle is taken. The generator store and the pattern table keep their contents through both resets, but the core reset clears every ``CODE_CFG``, so software enables its codes again after each core reset.
+After the release of ``core_rst_n``, ``llr_ready`` rises at the fifth rising edge of ``core_clk``, and AHB transfers to the core domain are taken from the fifth rising edge of ``fabric_clk`` in B3 and from the third in the earlier revisions. Earlier transfers to the core domain get ERROR. After the release of ``fabric_rst_n``, a transfer in the first fabric cycle is taken. The generator store and the pattern table keep their contents through both resets, but the core reset clears every ``CODE_CFG``, so software enables its codes again after each core reset.
 
 Programming
 -----------
@@ -436,6 +436,13 @@ B2 is a metal-only ECO: every cell of B1 stands in its place with its master and
      - B1's
 
 B2 has hand-off views of its own, built as those of B1 (``make handoff LEVEL=weevil_b2`` into ``build/handoff/weevil_b2/``): netlist, SPEF at each corner, Liberty at SS, TT and FF, each written in a session of its own, constraints by mode, GDS and LEF. ``make check-handoff LEVEL=weevil_b2`` reads them back, finds both clocks at their periods in every mode and corner, and the FF clock-to-output of ``dec_valid`` in the model within 0.61 ps of the block's own timing. The abstract has B1's 331 pins and obstructions, listed in another order (run 14b), since no pin, obstruction or M7 band moved. The 19 spare gates that B2 took are marked in the spare map above, and 289 spare gates are left for later fixes.
+
+Revision B3
+-----------
+
+B3 is B2 with two mends in the AHB-Lite slave's crossing (see the interface document, Memories and Resets). A last-part write that gets ERROR leaves the staging register as it was, and the fabric side takes the core reset through a two-flop synchronizer, so a transfer that is crossing when ``core_rst_n`` is asserted ends with ERROR, or with OKAY when its acknowledge has arrived, and never holds ``ahb_hreadyout`` low. AHB transfers to the core domain are taken from the fifth rising edge of ``fabric_clk`` after the release of ``core_rst_n``, two edges later than in B2. Ports, pins, outline, supply straps, M7 bands, port budgets, clocks at 952 and 2,500 ps, the minimum reset lengths and the spare modules are B2's, and the module keeps the name ``weevil``. ``ID`` reads as in B2, so software cannot tell B3 from B2 by it. A chip that takes B3 takes it for all four instances, and B2's and B3's GDS, netlists and views must not be mixed in one chip.
+
+B3 is a functional ECO on B2's routed layout, so its base layers differ from B2's and it needs a full mask set. It adds 319 gates and the two synchronizer flops, removes 186 gates of the old cones, two of them gates of ``spare_37`` that B2 had taken for bit 8 of the read data, and moves no B2 cell (``runs/b3_comparison.rst``). The scan chains are B2's, with the 32 flops of the held last part under their new names.
 
 Estimates
 ---------

@@ -104,7 +104,7 @@ All ports are active high unless the name ends in ``_n``. The stream and decisio
 
 Every output is driven from a flop. A transfer takes place on a rising edge of the port's clock at which both valid and ready are high. ``llr_ready`` and ``dec_valid`` are also low while the core domain is in reset. ``llr_valid`` may fall before its beat is taken, and only beats that are transferred are counted.
 
-A0, B0, B1 and B2 are specified with ``core_clk`` at 952 ps and the fast grade of B1 at 870 ps. The fast grade is B1 in every other respect, with the same ports, registers, behaviour and module name, so one grade serves all instances of a chip. B2 differs from B1 only in the ``ID`` and ``SKIPS`` registers. The port budgets outside the block stay in picoseconds in both grades, so only the time inside the block shrinks.
+A0, B0, B1, B2 and B3 are specified with ``core_clk`` at 952 ps and the fast grade of B1 at 870 ps. The fast grade is B1 in every other respect, with the same ports, registers, behaviour and module name, so one grade serves all instances of a chip. B2 differs from B1 only in the ``ID`` and ``SKIPS`` registers, and B3 from B2 only in how the AHB-Lite slave's staging register and the core reset behave at the crossing (see Memories and Resets). The port budgets outside the block stay in picoseconds in both grades, so only the time inside the block shrinks.
 
 .. list-table:: Clocks by grade
    :header-rows: 1
@@ -113,7 +113,7 @@ A0, B0, B1 and B2 are specified with ``core_clk`` at 952 ps and the fast grade o
      - ``core_clk``
      - ``fabric_clk``
      - shift mode, both clocks
-   * - A0, B0, B1, B2
+   * - A0, B0, B1, B2, B3
      - 952 ps (1.05 GHz)
      - 2,500 ps (400 MHz)
      - 10 ns
@@ -270,7 +270,7 @@ AHB-Lite port
 
 The slave decodes a 64 KB window on ``ahb_haddr[15:0]``. A transfer starts when ``ahb_hsel`` is high, ``ahb_htrans[1]`` is high and ``ahb_hready`` is high. IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored, so bursts are taken as single transfers.
 
-A transfer gets the two-cycle ERROR response if its ``ahb_hsize`` is not 32 bits (2), if its address is not a multiple of 4, or if it addresses no register or memory. A write with an ERROR response changes nothing.
+A transfer gets the two-cycle ERROR response if its ``ahb_hsize`` is not 32 bits (2), if its address is not a multiple of 4, or if it addresses no register or memory. A write with an ERROR response changes nothing, except that a memory write that a core reset ends with ERROR may have been made (see Resets).
 
 .. list-table:: Address map
    :header-rows: 1
@@ -299,7 +299,7 @@ Memories
 
 Part p of a memory word is bits 32p + 31 to 32p, at the word's address plus 4p. A generator word has parts 0 and 1, and a pattern word parts 0 to 7.
 
-A write of any part but the last goes into the staging register at the part's place and completes with OKAY. A write of the last part (1 or 7) completes the staging register with its data and writes all of it to the addressed word. The staging register is not tied to an address, so software writes the parts of each word in order, ending with the last. The staging register is one for both memories, and neither a memory write nor a reset clears it.
+A write of any part but the last goes into the staging register at the part's place and completes with OKAY. A write of the last part (1 or 7) writes its data with the staging register's other parts of the word to the addressed word. A generator word's last part also enters part 1 of the staging register when its write completes with OKAY, and a last-part write that gets ERROR leaves the staging register as it was. The staging register is not tied to an address, so software writes the parts of each word in order, ending with the last. The staging register is one for both memories, and neither a memory write nor a reset clears it. In A0, B0, B1 and B2 a generator word's last part enters part 1 of the staging register as soon as its write starts to cross, so it is left there also when the write gets ERROR.
 
 A read of any part returns that part of the word as it is in the memory, not in the staging register.
 
@@ -346,7 +346,7 @@ Reserved bits read as zero, and writes to them are ignored. Writes to the read-o
      - 0
    * - 0x8008
      - ``SKIPS``
-     - read, write restarts (in B2 a read also restarts)
+     - read, write restarts (in B2 and B3 a read also restarts)
      - core
      - 0
    * - 0x8010
@@ -375,11 +375,11 @@ Every other address from 0x8000 to 0x80FF gets ERROR.
    * - 31:16
      - 0x5745
    * - 15:8
-     - metal revision, 1 in B2 and 0 in A0, B0, B1 and the fast grade
+     - metal revision, 1 in B2 and B3 and 0 in A0, B0, B1 and the fast grade
    * - 7:0
      - ``LANES``
 
-With 8 lanes, ``ID`` reads 0x5745_0008 in B1 and 0x5745_0108 in B2.
+With 8 lanes, ``ID`` reads 0x5745_0008 in B1 and 0x5745_0108 in B2 and B3.
 
 .. list-table:: ``STATUS``
    :header-rows: 1
@@ -401,14 +401,14 @@ A frame is busy from the core cycle after its header is taken until the transfer
    * - 31:0
      - number of skipped entries since the last restart, held at 0xFFFF_FFFF
 
-Software samples the count by reading ``SKIPS``. A read returns the count as it stood before the core cycle in which the read is carried out. The skipped entries of a frame are added to the count before its decision leaves. A write of any value restarts the count, and in B2 a read restarts it too. Which skips a restart keeps depends on the revision.
+Software samples the count by reading ``SKIPS``. A read returns the count as it stood before the core cycle in which the read is carried out. The skipped entries of a frame are added to the count before its decision leaves. A write of any value restarts the count, and in B2 and B3 a read restarts it too. Which skips a restart keeps depends on the revision.
 
 .. list-table:: ``SKIPS`` by revision
    :header-rows: 1
 
    * - access
      - A0, B0, B1 and the fast grade
-     - B2
+     - B2, B3
    * - read
      - count returned, count kept
      - count returned, count restarts at the skips of the same cycle
@@ -419,7 +419,7 @@ Software samples the count by reading ``SKIPS``. A read returns the count as it 
      - count kept
      - count restarts, returned value lost
 
-In B2 a driver that only reads ``SKIPS`` loses no skip. In A0, B0 and B1 a driver that reads and then writes loses the skips counted between the two accesses as well as those of the write's cycle. Note that in B2 a debugger that reads ``SKIPS`` restarts the count, so the skips that it reads are missing from the driver's next sample. A read that gets ERROR during a core reset, or that ``fabric_rst_n`` abandons before it reaches the core domain, changes nothing in any revision.
+In B2 and B3 a driver that only reads ``SKIPS`` loses no skip. In A0, B0 and B1 a driver that reads and then writes loses the skips counted between the two accesses as well as those of the write's cycle. Note that in B2 and B3 a debugger that reads ``SKIPS`` restarts the count, so the skips that it reads are missing from the driver's next sample. A read that gets ERROR during a core reset, or that ``fabric_rst_n`` abandons before it reaches the core domain, changes nothing in any revision.
 
 .. list-table:: ``IRQ_STATUS`` and ``IRQ_ENABLE``
    :header-rows: 1
@@ -484,9 +484,9 @@ Requests that meet
 Resets
 ------
 
-``core_rst_n`` is asserted asynchronously and released at any time. While it is asserted, ``llr_ready`` and ``dec_valid`` are low from the moment of assertion, every frame in the core domain and the held decision are discarded, ``CODE_CFG``, ``SKIPS`` and the busy state are cleared, and AHB accesses to the core domain get ERROR. The fabric domain is unchanged by it. ``llr_ready`` rises at the fifth rising edge of ``core_clk`` after release, so the first beat can be taken at the sixth. A release that misses the recovery time of the reset synchronizer at an edge is counted from the next edge. AHB transfers to the core domain whose address phase is at the third rising edge of ``fabric_clk`` after release or later are taken, and earlier ones get ERROR. Writes of a part other than the last only reach the staging register in the fabric domain, so they complete with OKAY during a core reset. A memory write that is crossing when ``core_rst_n`` is asserted is either made in full or not made. It gets ERROR, except that a write whose acknowledge has already reached the fabric domain completes with OKAY.
+``core_rst_n`` is asserted asynchronously and released at any time. While it is asserted, ``llr_ready`` and ``dec_valid`` are low from the moment of assertion, every frame in the core domain and the held decision are discarded, ``CODE_CFG``, ``SKIPS`` and the busy state are cleared, and AHB accesses to the core domain get ERROR. The fabric domain is unchanged by it. ``llr_ready`` rises at the fifth rising edge of ``core_clk`` after release, so the first beat can be taken at the sixth. A release that misses the recovery time of the reset synchronizer at an edge is counted from the next edge. AHB transfers to the core domain whose address phase is at the fifth rising edge of ``fabric_clk`` after release or later are taken, and earlier ones get ERROR (the third edge in A0, B0, B1 and B2). Writes of a part other than the last only reach the staging register in the fabric domain, so they complete with OKAY during a core reset. The fabric domain takes the assertion through a two-flop synchronizer, so the AHB-Lite slave acts on it at the third rising edge of ``fabric_clk`` after assertion, or at the fourth when the assertion misses the setup time of the synchronizer's first stage. From that edge transfers to the core domain get ERROR, and a transfer that is crossing gets ERROR unless its acknowledge has already reached the fabric domain, in which case it completes with OKAY. A memory write that gets ERROR this way is either made in full or not made. In A0, B0, B1 and B2 the slave takes the assertion without a ``fabric_clk`` stage, and a transfer that is crossing at that moment can keep ``ahb_hreadyout`` low until ``fabric_rst_n`` is asserted.
 
-``fabric_rst_n`` follows AHB's HRESETn: it is asserted and released in step with ``fabric_clk``. While it is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY, ``irq`` is low, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared. The core domain goes on decoding and sending decisions. An AHB transfer that was waiting for the crossing is abandoned, and the memory word that it was writing is either written in full or not written. An abandoned read of ``SKIPS`` acts on the count as given under ``SKIPS``. A transfer in the first fabric cycle after release is taken, with wait states while an abandoned crossing finishes.
+``fabric_rst_n`` follows AHB's HRESETn: it is asserted and released in step with ``fabric_clk``. While it is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY, ``irq`` is low, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared. The core domain goes on decoding and sending decisions. An AHB transfer that was waiting for the crossing is abandoned, and the memory word that it was writing is either written in full or not written. In B3 an abandoned last part leaves the staging register as it was. An abandoned read of ``SKIPS`` acts on the count as given under ``SKIPS``. A transfer in the first fabric cycle after release is taken, with wait states while an abandoned crossing finishes.
 
 The contents of the generator store and pattern table survive both resets. Every SRAM is on ``core_clk`` and is written only by logic that the core reset clears. No SRAM is written at a rising edge of ``core_clk`` from the fourth after ``core_rst_n`` is asserted up to and including the fifth after it is released. A write can still be made at the first three edges, because the reset reaches the core logic through two timed stages and every write enable is a register. The edges are counted as for the release: an assertion that misses the setup time of the first timed stage at an edge is counted from the next edge, which moves the window by one edge. A simulation without delays cannot place an assertion inside that setup window, so this case rests on the timed path from the reset synchronizer into the first stage.
 
@@ -499,10 +499,10 @@ The decision outputs after a core reset differ between revisions.
      - ``dec_data``, ``dec_metric``, ``dec_tag``, ``dec_status``
    * - A0, B0
      - not reset: unknown from power-up until the first decision. Through a core reset they keep the last beat loaded before the reset reached the core logic, until the first decision after release
-   * - B1, its fast grade and B2
+   * - B1, its fast grade, B2 and B3
      - exactly 0 from the third rising edge of ``core_clk`` after ``core_rst_n`` is asserted until the first decision after release, which they carry from the cycle in which ``dec_valid`` rises
 
-In B1 and B2 the third edge is counted as the SRAM window is: an assertion that misses the setup time of the first timed stage at an edge is counted from the next edge, so the outputs then read 0 from the fourth. Before that edge they may still show the old beat, but ``dec_valid`` is already low. ``dec_valid``, ``llr_ready`` and every other output behave through a core reset in B1 and B2 as in A0 and B0. ``fabric_rst_n`` does not reach the decision outputs in any revision, so a fabric reset alone leaves them as they are. The 10 ns minimum length of ``core_rst_n`` covers the three edges at ``core_clk`` of 1.05 GHz, and at the fast grade's 1.15 GHz.
+In B1, B2 and B3 the third edge is counted as the SRAM window is: an assertion that misses the setup time of the first timed stage at an edge is counted from the next edge, so the outputs then read 0 from the fourth. Before that edge they may still show the old beat, but ``dec_valid`` is already low. ``dec_valid``, ``llr_ready`` and the other outputs on ``core_clk`` behave through a core reset in B1, B2 and B3 as in A0 and B0. ``fabric_rst_n`` does not reach the decision outputs in any revision, so a fabric reset alone leaves them as they are. The 10 ns minimum length of ``core_rst_n`` covers the three edges at ``core_clk`` of 1.05 GHz, and at the fast grade's 1.15 GHz.
 
 Events that have not reached ``IRQ_STATUS`` when ``fabric_rst_n`` is asserted are lost, and so are events of decisions that leave while it is asserted, except that an event within three core cycles of the release may be lost or kept. An event of a decision that left less than 11 fabric cycles before ``core_rst_n`` is asserted may be lost.
 
@@ -514,7 +514,7 @@ Events that have not reached ``IRQ_STATUS`` when ``fabric_rst_n`` is asserted ar
      - because
    * - ``core_rst_n``
      - 10 ns (4 fabric cycles)
-     - two fabric edges to reach the crossing, two core edges to reach the core logic, and margin for the slower clock
+     - the fabric side ends a crossing request within four fabric edges of the assertion, and the core, which takes a request through two core edges, must see it fall before it leaves reset at the fifth core edge after release (8.1 ns, and 9.1 ns with a core cycle for the synchronizer to settle)
    * - ``fabric_rst_n``
      - 2 fabric cycles (low at two rising edges)
      - two core edges to reach the core side of the crossing, which the second fabric edge covers

@@ -371,3 +371,36 @@ The saturation of the count comes from the carry out of the 32-bit adder and rea
      - B0's final stage without new fill, GDS, every own check against B1, and the hand-off views of B2
 
 Holding every other net as fixed wiring keeps the router off B1's wires: in B1 the router moved wires of 287 nets whose pins did not change, a clock net among them (run 12a). The changed nets stayed on M1 to M4, so the top layer was never raised, and the masks that B2 needs are M1 to M4 and V1 to V3. The sign-off's frozen table holds every layer from V4 up to M7 to B1's shapes.
+
+Revision B3
+-----------
+
+B3 is the next stepping of B2 at 1.05 GHz in the same outline, made as a functional ECO on the routed B2 database in the way B1 was made on B0's: new cells are placed in free sites with every B2 cell locked, and only the nets whose pins change are given to the router. It mends two faults of the fabric side of the crossing, ``weevil_ahb``, which every earlier revision has.
+
+A last-part write loaded its data into the staging register when its crossing started, before the core checked the write rules and before a core reset could abort it, and nothing undid that on ERROR. A generator word's last part lands in staging part 1, which pattern words share, so a refused generator write changed a later pattern word. Part 7 is only ever a last part, so its 32 flops and clock gate serve in B3 as the register that holds the last part for the crossing (``last_data``, loaded when any write starts to cross), and the staging register keeps parts 0 to 6. A generator word's last part enters staging part 1 only at the answer of a write that completes with OKAY, while the master still holds the data of the extended data phase. The core takes a generator word as the held last part and staging part 0, and a pattern word as the held last part and staging parts 0 to 6, so the last part reaches the core in part 7's place for every kind of write and no multiplexer is added on the crossing.
+
+The fabric copy of the core reset, from the reset synchronizer ``u_reset.u_core_rst_fabric``, rises at the moment ``core_rst_n`` falls and went straight into the next state of ``xreq``, ``core_pending``, ``ahb_hreadyout``, ``ahb_hresp`` and the enable of the last part's gate, each by a path of its own. At one fabric edge some of these flops could take it and others not, and a transfer could then hold ``ahb_hreadyout`` low until the fabric reset. In B3 the synchronizer's output feeds only a two-flop synchronizer, ``u_reset.u_core_rst_fabric_sync``, whose output is the core reset for every fabric flop. The slave acts on the assertion two fabric edges later than before and takes core-domain transfers from the fifth fabric edge after release instead of the third. The 10 ns minimum length of ``core_rst_n`` still holds: the fabric side drops its request within four fabric edges (10 ns) of the assertion, and the core, which leaves reset at the fifth core edge after release and samples the request through two stages, needs it low two core edges before that, which asks for 8.1 ns, or 9.1 ns with a core cycle for its synchronizer to settle.
+
+The change is a patch on B2's patched sources, ``eco/b3_rtl.patch``, and a patch on the constraints, ``eco/b3_sdc.patch``, which make applies to copies under ``build/weevil_b3/src``. The held last part joins the request data that the core's capture gate takes, and the error of the answer, which now also closes the staging gates, is bounded into their enables as into the response registers. The B3 sources are synthesized with A0's settings, and the patch on the routed B2 database is planned from that netlist (``flow/weevil_b3/plan.py``):
+
+.. list-table:: ECO steps of B3
+   :header-rows: 1
+
+   * - step
+     - what is done
+   * - renames
+     - the 32 flops and the clock gate of staging part 7 take their B3 names, ``u_ahb.last_data`` and ``u_ahb.u_last_gate``, in place
+   * - changed pins
+     - every register and clock-gate input that the fabric copy of the core reset reached through logic in B2 (62: the D pins of ``xreq``, ``core_pending``, ``stage_write``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, ``xreq_write``, ``xreq_address`` and the two interrupt write strobes, and the staging gates' enables), the enables of the staging and last-part gates, and the D pins of ``u_front.u_genstore.ram_wdata[63:32]``
+   * - cones
+     - the fan-in cones of the changed pins copied from the B3 netlist, cut at kept registers, macros and ports, and joined to the nearest B2 net that carries each source through buffers; the two synchronizer flops on the clock net of the reset synchronizer's flops
+   * - patch
+     - the B2 gates that the reconnection leaves without loads are removed, the new cells legalized with every B2 cell locked, and the stage stops if a B2 cell moves or a clock net gains any pin but a new register's clock
+   * - routing
+     - B1's route stage: only the nets whose pins changed lose their wires and are routed again
+   * - repair
+     - A0's repair on sign-off's extraction at each corner with a margin of 5 ps, by sizing and buffering of the new cells
+   * - finish
+     - B0's final stage with fill, GDS, the comparison with B2, the check that the fabric copy of the core reset reaches only the synchronizer's first stage, the proof against the B3 sources and the gate-level runs
+
+Two gates of ``spare_37`` that B2 took for bit 8 of the read data go with the old cone of that bit, since ``ahb_hrdata`` is among the changed pins. The other spare modules stay as B2 left them.

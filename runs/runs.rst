@@ -359,4 +359,42 @@ The RTL is frozen at commit e0c1679, its last change, from run 08c on: the first
      - 0
      - 57.7% (B0 outline)
      - 14_b2.rst
-
+   * - 15a
+     - uncommitted, before c710429
+     - 8
+     - B3 on run 14b, patch and incremental route; stopped at the repair, which read -681.9 ps of fabric_clk setup at SS on the staging gates' enables, a crossing path from the answer's error that no exception bounded
+     - not kept
+     - 83,273 (321 added, 186 removed, 0 moved)
+     - -681.9 (fabric_clk)
+     - -4,632
+     - +5.2 ps at FF
+     - not run (incremental)
+     - 0
+     - not measured
+     - 15_b3.rst
+   * - 15b
+     - 6caaf51
+     - 8
+     - the error's path bounded as the answer's, to GDS; a sign-off of the logic and layout groups found the new cells and the fill off the supply nets
+     - 70,819 (reference)
+     - 83,273 (321 added, 186 removed, 0 moved)
+     - +13.6
+     - 0
+     - +5.2 ps at FF
+     - not run (incremental)
+     - 0
+     - 57.7% (B0 outline)
+     - 15_b3.rst
+   * - 15c
+     - de560e2, signed off on a6a1891
+     - 8
+     - the supply rules set in the patch stage, to GDS; whole sign-off SIGNOFF PASS, 29 checks passed, figures recorded
+     - 70,819 (reference)
+     - 83,273 (321 added, 186 removed, 0 moved)
+     - +13.6
+     - 0
+     - +5.2 ps at FF
+     - not run (incremental)
+     - 0
+     - 57.7% (B0 outline)
+     - 15_b3.rst

@@ -79,3 +79,19 @@ weevil_b2,setup_slack_ns,0.013562
 weevil_b2,synth_cells,71016
 weevil_b2,timed_endpoints,101937
 weevil_b2,wire_length_um,1.13595e+06
+weevil_b3,bench_cycles_per_frame,2045.65
+weevil_b3,bench_lanes,8
+weevil_b3,cell_area_um2,14525.3
+weevil_b3,core_area_um2,50790.3
+weevil_b3,die_area_um2,52773.7
+weevil_b3,excepted_endpoints,1310
+weevil_b3,exceptions,23
+weevil_b3,frame_cycles_at_16_lanes,1022.83
+weevil_b3,hold_slack_ns,0.005196
+weevil_b3,max_delays_ns,3.029
+weevil_b3,period_ns,0.952
+weevil_b3,power_mw,275.814
+weevil_b3,setup_slack_ns,0.013562
+weevil_b3,synth_cells,70819
+weevil_b3,timed_endpoints,101941
+weevil_b3,wire_length_um,1.13903e+06
