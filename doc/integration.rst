@@ -444,6 +444,8 @@ B3 is B2 with two mends in the AHB-Lite slave's crossing (see the interface docu
 
 B3 is a functional ECO on B2's routed layout, so its base layers differ from B2's and it needs a full mask set. It adds 319 gates and the two synchronizer flops, removes 186 gates of the old cones, two of them gates of ``spare_37`` that B2 had taken for bit 8 of the read data, and moves no B2 cell (``runs/b3_comparison.rst``). The scan chains are B2's, with the 32 flops of the held last part under their new names.
 
+B3 has hand-off views of its own, built as B2's with B3's constraints (``make handoff LEVEL=weevil_b3`` into ``build/handoff/weevil_b3/``): netlist, SPEF at each corner, Liberty at SS, TT and FF, each written in a session of its own, constraints by mode, GDS and LEF. ``make check-handoff LEVEL=weevil_b3`` reads them back and finds the FF clock-to-output of ``dec_valid`` in the model within 0.62 ps of the block's own timing. The abstract keeps B2's outline and the 12 M7 bands, with 38.1% of M7 open.
+
 Estimates
 ---------
 
