@@ -262,3 +262,9 @@ Not done
 --------
 
 No layout and no clock tree was changed, and no remedy was tried. Sign-off was not run: its clock skew is quoted from the excerpts of runs 10e to 13c, and its relation to the survey rests on those figures and on sign-off's description of the figure. The TT corner, the shift mode and hold were not surveyed. ``make skew-survey`` takes about 4 minutes with its four extractions, two sessions at a time on two threads each.
+
+B3
+--
+
+In the session of run 15c, ``make skew-survey`` surveyed A0, B0, B1 and B3, since the fast grade is outside the build. A0, B0 and B1 read as above. B3 reads 81.28 ps at SS and 65.92 ps at FF, and its ``fabric_clk`` spread is 7.91 and 7.36 ps, where B1's is 5.89 and 6.55 ps, with the two synchronizer flops on a leaf of that tree. Against the tree stage, B3's register tree differs only by the renamed clock gate of staging part 7, which the survey counts as two cells not in both and one child with another parent.
+
